@@ -1,0 +1,421 @@
+EGID specification
+==================
+
+The EGID macro finds electron and photon candidates in one region of a
+Level-1 calorimeter trigger. One copy covers 20 crystals in eta by 60 in phi.
+It is built from twelve identical hardened tiles (``egid_tile``) in one row,
+each owning a strip of five phi columns, and the top-level control
+(``egid``). The trigger die abuts six copies in phi, so the west and east
+edges of a copy carry the same one-cycle neighbor exchange that runs between
+the tiles inside it. Every rule below is bit-exact, and the reference model
+(``model/egid_model.py``) implements it.
+
+Clocks, resets and modes
+------------------------
+
+=============== ============== ======================================= ==========================================
+Name            Kind           Value                                   Use
+=============== ============== ======================================= ==========================================
+``clk_core``    clock          943 ps (1.0604 GHz) in ``func``,        every tile register and the top's data path
+                               10 ns in ``shift``
+``pclk``        clock          10 ns in both modes                     APB slave and its registers
+``rst_core_n``  reset, low     asynchronous at the pin                 core domain, synchronized at the top
+``presetn``     reset, low     asynchronous at the pin                 ``pclk`` domain, synchronized at the top
+``func``        mode           ``scan_en`` = 0                         functional
+``shift``       mode           ``scan_en`` = 1, both clocks 100 MHz    scan shift
+=============== ============== ======================================= ==========================================
+
+``pclk`` and ``clk_core`` are asynchronous. Every register is a scan flop
+with a synchronous reset, because no ASAP7 scan flop has an asynchronous
+reset. Each raw reset pin feeds only a two-flop synchronizer (``egid_sync``).
+The core reset then passes through two registered levels (one at the top,
+one inside each tile), so the core logic enters and leaves reset four
+cycles after the pin.
+
+Core reset alone (``rst_core_n`` low for at least 8 ``clk_core`` cycles):
+
+* every core register returns to its reset value, including the status
+  counters, the tiles' local copies of the settings (which take the
+  defaults of the register table), the previous-crossing rho (0) and the
+  track store;
+* the feed, track and halo inputs are ignored, the halo outputs carry zeros,
+  and ``cand_valid`` stays low;
+* the ``pclk`` side keeps running. APB reads and writes of the settings
+  complete normally, and status reads return the last snapshot taken
+  before the reset;
+* when the core leaves reset it asks the ``pclk`` side for the last
+  committed settings, which arrive about 40 cycles later;
+* a crossing start is accepted only from cycle 64 after ``rst_core_n``
+  rises at the pin (cycle 0 is the first rising edge of ``clk_core`` at
+  which the pin is sampled high). A start before that is dropped and
+  counted as a rejected start. Every copy on a die must receive
+  ``rst_core_n`` and ``clk_core`` with the same timing, so that abutted
+  copies accept the same first crossing.
+
+APB reset alone (``presetn`` low for at least 4 ``pclk`` cycles):
+
+* the staging and committed settings return to their defaults, and the
+  transfer handshake and the status snapshot logic restart;
+* ``apb_pready`` is low while the ``pclk`` logic is in reset, so no access
+  is accepted. An access that is held through the end of reset completes
+  in the first cycle after it, with the reset values;
+* when ``presetn`` ends, the ``pclk`` side sends the default settings to
+  the core, which applies them as a normal commit. Traffic in the core
+  continues without a break.
+
+Both resets together behave as the two above, and the core applies the
+defaults from its first crossing.
+
+Data flow
+---------
+
+Rows arrive one per cycle on the 600-bit feed. A crossing is 24 rows: halo
+rows 0 and 1, core rows 2 to 21, halo rows 22 and 23. Halo rows supply
+neighbors in eta and never hold a seed. Column ``p`` (0 to 59) of a row is
+``xtal_data[10*p+9:10*p]``, in units of 0.125 GeV. Tile ``k`` owns columns
+``5k`` to ``5k+4``.
+
+Crossing timing
+~~~~~~~~~~~~~~~
+
+A start is a cycle with ``xtal_valid`` and ``xtal_start`` both high at the
+south port. It is accepted when the core is ready (above) and at least 26
+cycles have passed since the last accepted start. Cycle 0 of an accepted
+crossing is its start cycle, and row ``r`` is the port data of cycle ``r``.
+
+* A start that is not accepted (too close, in mid-crossing or too early) is
+  counted in ``REJECTED``. Its row is still data of the running crossing
+  if it falls within that crossing's rows 0 to 23.
+* A row of an accepted crossing with ``xtal_valid`` low reads as all zeros
+  and counts one in ``ROW_ERRORS``.
+* A cycle with ``xtal_valid`` high that is not one of rows 0 to 23 of an
+  accepted crossing counts one in ``ROW_ERRORS`` and is ignored.
+* ``xtal_start`` without ``xtal_valid`` is ignored and not counted.
+
+Tracks
+~~~~~~
+
+A track word is accepted with ``trk_valid``. It belongs to the accepted
+crossing whose start cycle ``s`` satisfies ``s <= u <= s + 25``, where ``u``
+is the track's cycle at the south port. Because accepted starts are at least
+26 cycles apart, a track belongs to at most one crossing. The first
+``TRACK_SLOTS`` tracks of a crossing are stored in arrival order. A track
+beyond them, or one outside every window (before the first start, or after
+``s + 25`` with no new start), is dropped and counted in
+``TRACKS_DROPPED``. The track finder must therefore send a crossing's tracks
+in the 26 cycles from its start.
+
+=========== ======== =====================================================
+Bits        Field    Meaning
+=========== ======== =====================================================
+[11:0]      ``pt``   transverse momentum, 0.125 GeV units
+[19:12]     ``eta``  signed crystal row relative to core row 0 (row 2)
+[27:20]     ``phi``  signed crystal column relative to column 0
+[31:28]     ``qual`` quality; a track is used only if ``qual >= TRK_QUAL``
+=========== ======== =====================================================
+
+Seeds and the claim mask
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Let ``E(r, p)`` be the ET of row ``r`` and column ``p``. Columns outside
+the copy come from the neighbor copies through the halo ports (zero where
+no copy abuts). Offsets ``(dr, dp)`` are in rows and columns.
+
+A crystal at core row ``c`` (2 to 21) and column ``p`` is a *local maximum*
+when ``E(c, p) > SEED_THR`` and, for every neighbor with ``|dr| <= 1``,
+``|dp| <= 2`` other than itself, ``E(c, p) > E(c+dr, p+dp)`` if the
+neighbor comes first (``dr < 0``, or ``dr = 0`` and ``dp < 0``) and
+``E(c, p) >= E(c+dr, p+dp)`` otherwise. Two local maxima therefore never lie
+within one row and two columns of each other, and two in the same row are
+at least three columns apart.
+
+A *seed* at ``(c, p)`` *claims* every crystal of its 5x5 footprint, rows
+``c-2`` to ``c+2`` and columns ``p-2`` to ``p+2``. A local maximum is a seed
+unless it is claimed by a seed of an earlier row (``c-2`` or ``c-1``). Seeds
+of the same row claim in order of column, west first.
+
+For the sums of seed ``(c, p)``, a crystal of its footprint is *taken* if it
+lies in the footprint of a seed of an earlier row, or of a seed of the same
+row with a lower column. Taken crystals are left out. This is the whole
+rule that keeps a crystal out of two clusters: an earlier seed always owns
+the crystals it reaches first. The model asserts it on every crossing.
+
+Example: seeds at (10, 2) and (11, 5). Seed (11, 5) leaves out rows 9 to 12
+of columns 3 and 4, which seed (10, 2) took, and adds column 5 to 7 of rows 9
+to 13. Seeds at (10, 2) and (10, 5) in one row: seed (10, 5) leaves out
+columns 3 and 4 of rows 8 to 12.
+
+Sums and shape
+~~~~~~~~~~~~~~
+
+For seed ``(c, p)``, with taken crystals left out:
+
+* ``E5x5`` is the sum of the 5x5 footprint;
+* ``E2x5`` is the larger of the two 2x5 sums over columns ``p-2`` to
+  ``p+2``, one of rows ``c-1`` and ``c``, the other of rows ``c`` and
+  ``c+1``;
+* the shape test passes when ``256 * E2x5 >= SHAPE_K * E5x5``, compared
+  exactly (``SHAPE_K`` in Q0.8).
+
+Every sum in the design saturates at 16383 (14 bits). A sum saturates once,
+at its end; the comparisons use the saturated values.
+
+Brem phi extension
+~~~~~~~~~~~~~~~~~~
+
+Clusters (seeds) of the same core row whose columns differ by at most 5
+are *neighbors*, also across tile and copy edges. Because same-row seeds are
+at least three apart, a cluster has at most one neighbor on each side.
+Cluster A is *larger* than B if its ``E5x5`` is greater, or equal and A lies
+to the west.
+
+* A cluster with no larger neighbor is a *primary*.
+* Any other cluster is a *satellite*. It joins the larger of its primary
+  neighbors. If neither neighbor is a primary, it stays a cluster of its
+  own.
+* A primary's ET is its ``E5x5`` plus the ``E5x5`` of each satellite that
+  joins it, saturated. Its ``brem`` flag is set when at least one joins.
+* A satellite that joins a primary is removed. Every other cluster keeps
+  ``ET = E5x5``.
+
+Examples, one row, columns 2, 7 and 12: with ``E5x5`` of 40, 10 and 30, the
+middle cluster joins column 2 (ET 50) and column 12 stays at 30. With 10, 20
+and 30, column 7 joins column 12 (ET 50), and column 2 stays a cluster of
+its own at 10, because its only larger neighbor is not a primary.
+
+Towers and isolation
+~~~~~~~~~~~~~~~~~~~~
+
+Tower ``(t, k)`` is the saturated sum of all 25 crystals of rows ``2+5t``
+to ``6+5t`` and columns ``5k`` to ``5k+4`` (``t`` = 0 to 3; no crystal is
+left out). ``rho`` for a crossing is ``floor(S / 48)``, where ``S`` is the
+plain sum of the 48 towers of the copy in the previous accepted crossing
+since the core left reset, and 0 for the first crossing after reset.
+
+For a cluster at core row ``c`` in tile ``k``, with ``t = (c-2) / 5``, the
+*annulus* is the saturated sum of the eight towers ``(t+dt, k+dk)`` with
+``|dt| <= 1``, ``|dk| <= 1`` and ``(dt, dk) != (0, 0)``. Towers with
+``t+dt`` outside 0 to 3 count as zero, and towers of tiles beyond the copy's
+edge come from the neighbor copy. The fixed area is eight towers, so the
+tower isolation is ``max(0, annulus - 8 * rho)``. It passes when it is at
+most ``TOWER_ISO``.
+
+Track matching and the track cone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a cluster with ``eta = c - 2`` and ``phi`` its copy column, and each
+stored track with ``qual >= TRK_QUAL``, let ``de = track.eta - eta`` and
+``dp = track.phi - phi`` (exact signed values).
+
+* The track *matches* when ``|de| <= MATCH_DETA`` and ``|dp| <= MATCH_DPHI``.
+* A track that does not match lies in the *cone* when ``|de| <= CONE_DETA``
+  and ``|dp| <= CONE_DPHI``. The cone sum is the saturated sum of their
+  ``pt``, and the track isolation passes when it is at most ``TRK_ISO``.
+* The candidate records the number of matching tracks, saturated at 7.
+
+Candidate list
+~~~~~~~~~~~~~~
+
+Every cluster that remains after brem is a candidate. Candidates are ordered
+by the key (ET descending, then ``eta`` ascending, then ``phi``
+ascending), which is a strict order because no two share a crystal. The
+copy sends the first six candidates of the crossing in that order, followed
+by empty words when there are fewer than six. Each tile keeps its own best
+six, and the chain from tile 0 to tile 11 merges them by the same key, so
+the result equals the first six of the whole copy.
+
+=========== ============== ==============================================
+Bits        Field          Meaning
+=========== ============== ==============================================
+[13:0]      ``et``         cluster ET after brem, saturated
+[18:14]     ``eta``        core row minus 2 (0 to 19)
+[24:19]     ``phi``        copy column (0 to 59)
+[38:25]     ``tower_iso``  tower isolation value
+[39]        ``valid``      1 for a candidate, 0 for an empty word
+[40]        ``shape``      shape test passed
+[41]        ``brem``       at least one satellite joined
+[42]        ``matched``    at least one track matched
+[43]        ``trk_iso``    track isolation passed
+[44]        ``tower_pass`` tower isolation passed
+[47:45]     ``nmatch``     matching tracks, saturated at 7
+=========== ============== ==============================================
+
+An empty word is all zeros.
+
+Settings
+--------
+
+The settings are the seed threshold and shape constant (used by the seed
+and sums group of each tile) and the matching and isolation limits (used by
+the matching group). Software writes them into staging registers and
+commits them. A crossing is processed with exactly one set.
+
+* A commit copies the staging registers into the committed set in the
+  ``pclk`` domain and sends it to the core over a four-phase handshake. A
+  commit while a transfer is in flight is remembered and sent, with the
+  staging values of that moment, when the transfer completes.
+* In the core, an arriving set becomes *pending*. A newer arrival replaces
+  a pending set that no crossing has used yet.
+* At an accepted start, a pending set is applied if at least 48 cycles have
+  passed since the start of the crossing that applied the previous set.
+  That crossing carries a load flag with its start, and each group of every
+  tile loads the set at its own strobe for that crossing. The top holds the
+  set on the settings bus for those 48 cycles. Otherwise the set stays
+  pending and the crossing uses the same set as the one before it.
+* When the core leaves reset it asks for the committed set. When
+  ``presetn`` ends, the ``pclk`` side sends the defaults.
+
+So the settings in effect equal the last commit from the first crossing
+that starts after the set reached the core and at least 48 cycles after the
+previous set was applied. At the 26-cycle spacing that is the next crossing
+or the one after. A commit reaches the core within two ``pclk`` cycles and
+four core cycles of the APB write that makes it.
+
+Latency and stores
+------------------
+
+Cycle 0 is the crossing's start at the south port. The fixed cycles of the
+pipeline are constants of ``egid_pkg``.
+
+=================================================== ===========
+Step                                                Cycle
+=================================================== ===========
+port register, then tile input register             row r at r + 2
+window complete for center row c                    c + 5
+local maximum, then seed with claim mask            c + 6, c + 7
+sums, shape test, brem exchange and merge           c + 8 to c + 15
+last core row (c = 21) in the local list            ``LIST_END_CYCLE``
+matching and isolation (rho latched at start)       ``ISO_LATCH_CYCLE`` onward
+tile 0's first chain input word                     ``CHAIN_START_CYCLE``
+tile k's first chain output word                    ``CHAIN_START_CYCLE + 2k + 2``
+first candidate word at the north port              ``CAND_FIRST_CYCLE``
+=================================================== ===========
+
+The bound is 74 cycles. The six words leave in six consecutive cycles.
+
+Each per-crossing store lives for the cycles below and has the copies
+shown, so that a new crossing every 26 cycles never overwrites a live one.
+
+======================= =================== ============== ========
+Store                   Written              Read until     Copies
+======================= =================== ============== ========
+window and claim flags  row r at r + 2       c + 12         1
+tower sums (own, halo)  c + 3 to about 30    ISO latch + 6  2
+track store             s + 3 to s + 28      ISO latch + 6  2
+local list              about 16 to 40       hand-off        2
+chain stage             hand-off             last word out  1
+rho                     ISO latch            next latch     1
+settings (each group)   its strobe           next load      1
+======================= =================== ============== ========
+
+Status counters
+---------------
+
+``CROSSINGS``, ``TRACKS_DROPPED``, ``REJECTED`` and ``ROW_ERRORS`` are
+32-bit counters in the core domain that wrap. Each is built from 8-bit
+segments with a registered carry and a predecoded terminal count, so that
+no counter needs a multicycle path. The ``pclk`` side takes a snapshot of
+all four over a four-phase handshake, again and again, and reads return the
+latest snapshot. Segment ``i`` of the snapshot is copied ``i`` cycles after
+segment 0, after its carries have settled, so the snapshot is the exact
+count of one cycle.
+
+Tile interface
+--------------
+
+Every halo and chain output of a tile is driven straight from a flop placed
+beside its pin, and no tile input reaches a tile output without a flop. The
+halo groups, for each direction, are:
+
+=========== ====== ===========================================================
+Group       Bits   Contents
+=========== ====== ===========================================================
+``xtal``    20     the two columns nearest the edge, [9:0] the nearest, one row a cycle
+``mask``    4      seed flags of the four columns nearest the edge, bit 0 the nearest
+``sat``     20     [0] cluster valid, [3:1] columns from the edge (0 to 4),
+                   [17:4] ``E5x5``, [18] primary flag, [19] joined flag
+``tower``   14     each tower sum, once, in a fixed cycle after its last row
+=========== ====== ===========================================================
+
+``sat`` carries the cluster nearest the edge of each row (the only one that
+can be a neighbor across it). The primary flag follows one cycle after the
+summary, and the joined flag (this satellite joins your cluster) one cycle
+after that. ``west_out_X`` faces ``east_in_X`` of the western neighbor, for
+tiles and copies alike. The exact cycles of each group are in
+``doc/interface.rst``.
+
+Port budgets
+------------
+
+External delays count from the mean clock arrival at the registers. With
+28 ps of setup uncertainty a copy halo port leaves 455 ps inside the copy.
+
+========================= ===================== ==========================
+Port                      Copy (locked)          Tile
+========================= ===================== ==========================
+west and east halo in     460 ps                 490 ps input delay (425 inside)
+west and east halo out    460 ps                 765 ps output delay (150 inside)
+chain in and out          not a copy port        as halo
+feed ``xtal_*``           515 ps                 from the top's south register: 300 ps input delay
+tracks ``trk_*``          470 ps                 from the top's broadcast register: 300 ps input delay
+settings, rho, tile index not a copy port        300 ps input delay
+``tower_out_*``           not a copy port        300 ps output delay
+candidates                425 ps                 not a tile port
+APB                       4 ns                   not a tile port
+========================= ===================== ==========================
+
+Between tiles the 765 ps and 490 ps leave about 340 ps for the channel, the
+unshared trunk with its 5% derate and the two tiles' clock offset. The tile
+feed, track and north-edge budgets assume a register in the top's strip that
+is clocked with the tiles (within 25 ps of their mean) and a route of up to
+300 um with repeaters, which takes about 250 ps at SS.
+
+Hold between tiles: a halo output leaves a flop at the pin and crosses 4 um
+of channel. The two tiles' clocks may differ by up to 50 ps, a 5% derate on
+about 500 ps of mostly unshared insertion adds 25 ps, and the hold
+uncertainty is 10 ps, so the receiving side needs about 85 ps of minimum
+delay. The tile therefore carries a minimum input delay of 0 ps and a
+minimum output delay of -85 ps on every halo and chain port, so that the
+hold delay sits inside the receiving tile, ahead of its first flop and
+within the 425 ps budget, and the channel needs no buffer.
+
+Floorplan
+---------
+
+The tile is 45.92 by 143.64 um (532 rows of 0.27 um) at a pitch of 49.92 um,
+with 4 um channels. Tile 0 sits 2 um from the copy's west edge and tile 11
+2 um from its east edge, so two abutted copies continue the same pitch. A
+north strip of about 4.3 um and a south strip of about 2.2 um hold the
+top's cells, and the copy is 599.04 by about 152 um (3.95 to 1).
+
+Tiles route M1 to M5, with power straps and supply pins on M5. West and
+east halo and chain pins are on M4, the north-edge and feed pins on M5. A
+signal's offset on the west edge equals its partner's offset on the east
+edge. The top routes M1 to M7 and carries its power mesh on M8 and M9.
+
+The routed tile holds about 4,000 um2 of cells at 62% of 6,600 um2. After
+the first synthesis the tile is resized so that its routed utilization
+lands at 62%.
+
+Clock tree
+----------
+
+``clk_core`` enters at the center of the north edge. The top builds a
+balanced trunk along the north strip to the twelve tile clock pins (the
+middle of each tile's north edge), about 250 ps, and each tile builds its
+own tree, about 250 ps. The top's own registers are balanced to the tiles'
+registers using the latency of the tile's Liberty. Insertion is at most 595
+ps, skew at most 100 ps over every register of the copy, each tile's mean
+register arrival within 25 ps of the copy's, and the registers on the west
+and east ports within a 60 ps window.
+
+Scan
+----
+
+Every flop is a scan flop. The tile has eight chains, stitched by location
+from west to east, with ``scan_in`` at its north-west corner and
+``scan_out`` at its north-east corner. At the top each of eight core chains
+passes through the twelve tiles in order and through part of the top's core
+flops, and a ninth chain carries the ``pclk`` flops. No chain mixes clocks
+or ends on a synchronizer's first stage. The RTL declares the scan ports
+(outputs tied low), and they are stitched after placement.
