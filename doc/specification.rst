@@ -268,8 +268,8 @@ commits them. A crossing is processed with exactly one set.
 So the settings in effect equal the last commit from the first crossing
 that starts after the set reached the core and at least 48 cycles after the
 previous set was applied. At the 26-cycle spacing that is the next crossing
-or the one after. A commit reaches the core within two ``pclk`` cycles and
-four core cycles of the APB write that makes it.
+or the one after. A commit reaches the core within one ``pclk`` cycle plus
+four core cycles of the ``pclk`` edge that completes the APB write.
 
 Latency and stores
 ------------------
@@ -374,10 +374,11 @@ Hold between tiles: a halo output leaves a flop at the pin and crosses 4 um
 of channel. The two tiles' clocks may differ by up to 50 ps, a 5% derate on
 about 500 ps of mostly unshared insertion adds 25 ps, and the hold
 uncertainty is 10 ps, so the receiving side needs about 85 ps of minimum
-delay. The tile therefore carries a minimum input delay of 0 ps and a
-minimum output delay of -85 ps on every halo and chain port, so that the
-hold delay sits inside the receiving tile, ahead of its first flop and
-within the 425 ps budget, and the channel needs no buffer.
+delay. The tile therefore carries a minimum input delay of -85 ps on
+every halo and chain input and a minimum output delay of 0 ps on every halo
+and chain output, so that the hold delay sits inside the receiving tile,
+ahead of its first flop and within the 425 ps budget, and the channel needs
+no buffer.
 
 Floorplan
 ---------

@@ -1,0 +1,905 @@
+#!/usr/bin/env python3
+"""Writes the testbench cases in tests/cases/ from the reference model.
+
+Run as `python3 model/gen_cases.py` from any folder; the output is the same on every run.
+"""
+
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import egid_model as model
+from egid_model import Cycle, Event, Settings, DEFAULTS
+
+ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
+CASES = os.path.join(ROOT, "tests", "cases")
+CLOCKS = model.Clocks(943)
+RING = model.HALO_RING
+OPEN = model.HALO_OPEN
+FIRST_START = 150
+PACE = model.CROSSING_INTERVAL
+
+
+# crystal patterns
+
+def noise(rng, level):
+    return [[rng.randrange(level + 1) for _ in range(model.COLUMNS)] for _ in range(model.ROWS)]
+
+
+def blank():
+    return [[0] * model.COLUMNS for _ in range(model.ROWS)]
+
+
+def place(rows, row, column, energy, ring=True):
+    if row < 0 or row >= model.ROWS:
+        return
+    if ring:
+        column %= model.COLUMNS
+    elif column < 0 or column >= model.COLUMNS:
+        return
+    rows[row][column] = max(rows[row][column], min(energy, 1023))
+
+
+def shower(rows, rng, row, column, energy, spread, ring=True, floor=0.7):
+    """A seed crystal with its energy spread over the 5x5 around it."""
+    for drow in range(-2, 3):
+        for dcol in range(-2, 3):
+            if drow == 0 and dcol == 0:
+                continue
+            distance = max(abs(drow), abs(dcol))
+            fraction = spread if distance == 1 else spread * spread
+            value = int(energy * fraction * rng.uniform(floor, 1.0))
+            place(rows, row + drow, column + dcol, min(value, energy - 1), ring)
+    place(rows, row, column, energy, ring)
+
+
+def saturating(rows, rng, row, column, ring=True):
+    shower(rows, rng, row, column, rng.randrange(860, 1001), 0.985, ring, floor=0.97)
+
+
+def random_rows(rng, ring, showers, level=6, satellites=0.15, heavy=0.08, top=901):
+    rows = noise(rng, level)
+    spots = []
+    for _ in range(showers):
+        row = rng.randrange(0, model.ROWS)
+        column = rng.randrange(model.COLUMNS)
+        choice = rng.random()
+        if choice < heavy:
+            saturating(rows, rng, row, column, ring)
+        else:
+            shower(rows, rng, row, column, rng.randrange(40, top), rng.uniform(0.05, 0.6), ring)
+        spots.append((row, column))
+        if rng.random() < satellites:
+            side = rng.choice((-5, -4, -3, 3, 4, 5))
+            shower(rows, rng, row, column + side, rng.randrange(20, 300), rng.uniform(0.05, 0.4), ring)
+            spots.append((row, column + side))
+    return rows, spots
+
+
+def random_track(rng, spots, qual_low=0):
+    if spots and rng.random() < 0.8:
+        row, column = rng.choice(spots)
+        eta = row - 2 + rng.randrange(-4, 5)
+        phi = column + rng.randrange(-10, 11)
+    else:
+        eta = rng.randrange(-6, 26)
+        phi = rng.randrange(-12, 72)
+    pt = rng.randrange(1, 80) if rng.random() < 0.75 else rng.randrange(80, 4096)
+    return model.track_word(pt, eta, phi, rng.randrange(qual_low, 16))
+
+
+def random_settings(rng):
+    match_deta = rng.randrange(0, 5)
+    match_dphi = rng.randrange(0, 6)
+    return Settings(
+        seed_thr=rng.randrange(10, 70),
+        shape_k=rng.randrange(110, 250),
+        match_deta=match_deta,
+        match_dphi=match_dphi,
+        cone_deta=rng.randrange(match_deta, 12),
+        cone_dphi=rng.randrange(match_dphi, 14),
+        trk_qual=rng.randrange(0, 5),
+        trk_iso=rng.randrange(10, 600),
+        tower_iso=rng.randrange(0, 1500),
+    )
+
+
+# case builder
+
+class Case:
+    def __init__(self, name, halo=RING, workload=False, seed=1):
+        self.name = name
+        self.halo = halo
+        self.ring = halo == RING
+        self.workload = workload
+        self.rng = random.Random(seed)
+        self.lines = {}
+        self.events = []
+        self.starts = []
+        self.staging = DEFAULTS
+        self.apb_edge = 0
+        self.channel_free = 0
+        self.commits = 0
+
+    def at(self, cycle):
+        line = self.lines.get(cycle)
+        if line is None:
+            line = Cycle()
+            self.lines[cycle] = line
+        return line
+
+    def feed(self, start, rows, tracks=(), missing=(), rows_sent=model.ROWS, flag=True):
+        for index in range(rows_sent):
+            if index in missing:
+                continue
+            line = self.at(start + index)
+            line.valid = 1
+            line.row = rows[index] if index < model.ROWS else rows[index % model.ROWS]
+        if flag:
+            self.at(start).start = 1
+            self.at(start).valid = 1
+            self.starts.append(start)
+        for offset, word in tracks:
+            self.track(start + offset, word)
+
+    def track(self, cycle, word):
+        line = self.at(cycle)
+        if line.trk_valid:
+            raise ValueError("two tracks in cycle %d" % cycle)
+        line.trk_valid = 1
+        line.trk_data = word
+
+    def random_tracks(self, start, spots, count, offsets=26):
+        cycles = self.rng.sample(range(offsets), min(count, offsets))
+        return [(offset, random_track(self.rng, spots)) for offset in sorted(cycles)]
+
+    def apb(self, cycle, op, addr, data=None):
+        self.events.append(Event(cycle, op, addr, data))
+        first = CLOCKS.pclk_at_or_after(CLOCKS.core_time(cycle))
+        self.apb_edge = max(first, self.apb_edge) + 2
+        return self.apb_edge
+
+    def apb_idle(self):
+        return CLOCKS.core_at_or_after(CLOCKS.pclk_time(self.apb_edge)) + 1
+
+    def commit_plan(self, cycle, settings):
+        """Registers to write and the guard band of a commit issued at cycle."""
+        writes = []
+        for addr, old, new in zip((model.ADDR_SEED, model.ADDR_MATCH, model.ADDR_ISO),
+                                  self.staging.registers(), settings.registers()):
+            if old != new:
+                writes.append((addr, new))
+        first = CLOCKS.pclk_at_or_after(CLOCKS.core_time(cycle))
+        edge = max(first, self.apb_edge) + 2 * (len(writes) + 1)
+        written = CLOCKS.pclk_time(edge)
+        send = max(written, self.channel_free)
+        arrival = CLOCKS.core_at_or_after(send + model.PCLK_HALF + 8 * CLOCKS.period)
+        made = CLOCKS.core_at_or_after(written)
+        return writes, edge, made, arrival, send
+
+    def commit(self, cycle, settings, search=True, limit=600, queue=False):
+        """Issue a commit at cycle or the first later cycle whose guard band holds no start."""
+        if self.events:
+            cycle = max(cycle, self.events[-1].cycle)
+        for attempt in range(limit if search else 1):
+            writes, edge, made, arrival, send = self.commit_plan(cycle + attempt, settings)
+            queued = send > CLOCKS.pclk_time(edge)
+            if queued and not queue and search:
+                continue
+            if not any(made - 2 <= start <= arrival + 2 for start in self.starts):
+                break
+        else:
+            raise RuntimeError("%s: no room for a commit after %d" % (self.name, cycle))
+        cycle += attempt
+        for addr, data in writes:
+            self.apb(cycle, model.OP_WRITE, addr, data)
+        self.apb(cycle, model.OP_WRITE, model.ADDR_CTRL, 1)
+        self.channel_free = send + model.TRANSFER_PCLK * model.PCLK_HALF
+        self.staging = settings
+        self.commits += 1
+        return made, arrival
+
+    def stage(self, cycle, settings):
+        """Staging writes without a commit."""
+        for addr, old, new in zip((model.ADDR_SEED, model.ADDR_MATCH, model.ADDR_ISO),
+                                  self.staging.registers(), settings.registers()):
+            if old != new:
+                self.apb(cycle, model.OP_WRITE, addr, new)
+        self.staging = settings
+
+    def core_reset(self, cycle, length=8):
+        self.events.append(Event(cycle, model.OP_CORE_RESET, 0, length))
+        return cycle + length
+
+    def apb_reset(self, cycle, length=4):
+        self.events.append(Event(cycle, model.OP_APB_RESET, 0, length))
+        first = CLOCKS.pclk_at_or_after(CLOCKS.core_time(cycle))
+        self.channel_free = 0
+        self.staging = DEFAULTS
+        return first, first + length
+
+    def request_arrival(self, release):
+        """Latest arrival of the set that the core asks for when it leaves reset."""
+        asked = CLOCKS.core_time(release + 4) + 2 * model.PCLK_HALF
+        send = max(asked, self.channel_free)
+        self.channel_free = send + model.TRANSFER_PCLK * model.PCLK_HALF
+        return CLOCKS.core_at_or_after(send + model.PCLK_HALF + 8 * CLOCKS.period)
+
+    def last_activity(self):
+        return max(cycle for cycle, line in self.lines.items() if line.valid or line.trk_valid or line.start)
+
+    def finish(self, out=CASES):
+        reads_at = max(self.last_activity() + 250, self.apb_idle() + 20, self.starts[-1] + 100)
+        for addr in (model.ADDR_CROSSINGS, model.ADDR_TRACKS_DROPPED, model.ADDR_REJECTED,
+                     model.ADDR_ROW_ERRORS, model.ADDR_ID, model.ADDR_CTRL, model.ADDR_SEED,
+                     model.ADDR_MATCH, model.ADDR_ISO):
+            self.apb(reads_at, model.OP_READ, addr)
+        end = max(self.apb_idle() + 20, self.starts[-1] + 120)
+        self.events.append(Event(end, model.OP_END))
+        self.events.sort(key=lambda event: event.cycle)
+
+        length = end + 1
+        stim = [self.lines.get(cycle) or Cycle() for cycle in range(length)]
+        result = model.run(stim, self.events, self.halo)
+        if result.apb_done_cycle >= end:
+            raise RuntimeError("%s: APB still busy at the end" % self.name)
+
+        folder = os.path.join(out, self.name)
+        os.makedirs(folder, exist_ok=True)
+        params = [self.halo, length, len(self.events), len(result.crossings), int(self.workload)]
+        files = {
+            "params.hex": ["%08x" % value for value in params],
+            "stim.hex": ["%0159x" % line.encode() for line in stim],
+            "events.hex": ["%020x" % event.encode() for event in self.events],
+            "expect.hex": [],
+        }
+        for start, words in result.crossings:
+            value = start
+            for word in words:
+                value = (value << 48) | word
+            files["expect.hex"].append("%080x" % value)
+        sizes = {}
+        for name, lines in files.items():
+            path = os.path.join(folder, name)
+            with open(path, "w") as handle:
+                handle.write("".join(line + "\n" for line in lines))
+            sizes[name] = os.path.getsize(path)
+        return summarize(self, result, sizes, length)
+
+
+def summarize(case, result, sizes, length):
+    words = [word for _, crossing_words in result.crossings for word in crossing_words]
+    fields = [model.decode_word(word) for word in words if word]
+    stats = result.stats
+    return {
+        "name": case.name,
+        "halo": "ring" if case.ring else "open",
+        "cycles": length,
+        "events": len(case.events),
+        "crossings": len(result.crossings),
+        "killed": len(result.killed),
+        "bytes": sum(sizes.values()),
+        "stim_bytes": sizes["stim.hex"],
+        "clusters": stats.get("clusters", 0),
+        "joined": stats.get("satellites_joined", 0),
+        "saturated": sum(stats.get(key, 0) for key in stats if key.startswith("saturated")),
+        "saturated_detail": {key[10:]: stats.get(key, 0) for key in sorted(stats) if key.startswith("saturated")},
+        "matched": stats.get("matched_tracks", 0),
+        "words": len(fields),
+        "brem_words": sum(field["brem"] for field in fields),
+        "matched_words": sum(field["matched"] for field in fields),
+        "saturated_words": sum(field["et"] == model.SUM_MAX for field in fields),
+        "counters": result.counters,
+        "commits": case.commits,
+    }
+
+
+# runs
+
+def workload():
+    case = Case("workload", workload=True, seed=101)
+    rng = case.rng
+    for index in range(110):
+        start = FIRST_START + PACE * index
+        rows, spots = random_rows(rng, True, rng.randrange(2, 14), level=rng.randrange(0, 7))
+        tracks = case.random_tracks(start, spots, rng.randrange(0, 11))
+        case.feed(start, rows, tracks)
+    for cycle in range(420, case.starts[-1] - 200, 370):
+        case.commit(cycle, random_settings(rng))
+    return case
+
+
+def pack(groups, limit=6):
+    """Groups of clusters into crossings of at most limit candidates each."""
+    crossings = [[]]
+    used = 0
+    for group in groups:
+        size = len(group)
+        if used + size > limit:
+            crossings.append([])
+            used = 0
+        crossings[-1].append(group)
+        used += size
+    return crossings
+
+
+def seeds():
+    case = Case("seeds", seed=202)
+    rng = case.rng
+    pairs = [
+        # one and two rows apart, three and four columns apart, inside a tile
+        [(6, 0, 300), (7, 3, 280)], [(12, 5, 260), (13, 9, 250)], [(6, 11, 400), (8, 14, 350)],
+        [(14, 15, 220), (16, 19, 240)], [(10, 20, 300), (10, 23, 290)], [(18, 25, 500), (18, 29, 480)],
+        [(4, 31, 150), (5, 34, 140)], [(9, 36, 200), (11, 39, 210)],
+        # across tile edges
+        [(10, 3, 300), (11, 6, 290)], [(10, 8, 260), (11, 12, 270)], [(6, 13, 400), (8, 16, 380)],
+        [(6, 18, 330), (8, 22, 340)], [(14, 23, 250), (14, 26, 240)], [(14, 28, 600), (14, 32, 590)],
+        [(18, 33, 300), (19, 36, 310)], [(18, 38, 280), (20, 41, 300)], [(3, 44, 200), (4, 47, 210)],
+        [(3, 49, 200), (5, 52, 190)],
+        # across the copy edge
+        [(10, 58, 300), (11, 1, 320)], [(6, 57, 400), (8, 0, 380)], [(14, 59, 250), (14, 2, 260)],
+        [(18, 56, 500), (19, 0, 520)], [(3, 58, 210), (5, 2, 230)], [(21, 59, 150), (21, 3, 150)],
+        # claimed local maxima two rows below a seed, and the first and last core rows
+        [(8, 30, 300), (10, 31, 290)], [(8, 45, 300), (10, 43, 320)], [(2, 5, 200), (21, 10, 210)],
+        [(2, 20, 300), (3, 23, 290)], [(20, 50, 260), (21, 53, 270)],
+        # consecutive rows with overlapping footprints
+        [(4, 10, 300), (5, 13, 300), (6, 16, 300), (7, 19, 300), (8, 22, 300)],
+        [(12, 40, 500), (13, 43, 450), (14, 40, 400), (15, 43, 350), (16, 40, 300), (17, 43, 250)],
+    ]
+    start = FIRST_START
+    for spread in ((0.2, 0.45), (0.5, 0.7)):
+        for groups in pack(pairs):
+            rows = noise(rng, 2)
+            for group in groups:
+                for row, column, energy in group:
+                    shower(rows, rng, row, column, energy, rng.uniform(*spread))
+            case.feed(start, rows)
+            start += PACE
+
+    # halo rows hold no seed, but they can stop one
+    rows = noise(rng, 2)
+    for column, energy in ((5, 500), (25, 700)):
+        shower(rows, rng, 0, column, energy, 0.3)
+        shower(rows, rng, 1, column + 5, energy, 0.3)
+        shower(rows, rng, 22, column, energy, 0.3)
+        shower(rows, rng, 23, column + 5, energy, 0.3)
+    shower(rows, rng, 2, 40, 300, 0.3)
+    place(rows, 1, 40, 400)
+    shower(rows, rng, 21, 45, 300, 0.3)
+    place(rows, 22, 46, 300)
+    shower(rows, rng, 2, 52, 300, 0.3)
+    place(rows, 0, 52, 900)
+    case.feed(start, rows)
+    start += PACE
+
+    # ties: east, south, south-west, three-way, across a tile edge and the copy edge
+    ties = [
+        [((10, 5), (10, 6)), 300], [((14, 10), (15, 10)), 250], [((6, 20), (7, 19)), 200],
+        [((18, 25), (18, 26), (19, 25)), 180], [((10, 49), (10, 50)), 220], [((12, 59), (12, 0)), 240],
+        [((4, 34), (4, 35), (4, 36), (3, 35)), 170],
+    ]
+    for level in (0, 3):
+        for groups in pack([[tie] for tie in ties], 4):
+            rows = noise(rng, level)
+            for ((crystals, energy),) in groups:
+                for row, column in crystals:
+                    place(rows, row, column, energy)
+            case.feed(start, rows)
+            start += PACE
+
+    # dense random fields
+    for _ in range(4):
+        rows, spots = random_rows(rng, True, rng.randrange(25, 45), level=3)
+        case.feed(start, rows)
+        start += PACE
+    return case
+
+
+def brem_rows(case, groups, level=0, spread=0.0):
+    rows = noise(case.rng, level)
+    for row, base, energies in groups:
+        for index, energy in enumerate(energies):
+            if energy:
+                if spread:
+                    shower(rows, case.rng, row, base + 5 * index, energy, spread, case.ring)
+                else:
+                    place(rows, row, base + 5 * index, energy)
+    return rows
+
+
+def brem():
+    case = Case("brem", seed=303)
+    rng = case.rng
+    example_a = [400, 100, 300]
+    example_b = [100, 200, 300]
+    chains = [
+        [100, 400, 200, 300], [400, 300, 200, 100], [100, 200, 300, 400], [200, 200, 200, 200],
+        [300, 100, 300, 100], [100, 300, 100, 300], [250, 250, 100, 400], [500, 100, 100, 500],
+    ]
+    start = FIRST_START
+    # the two worked examples at several places, three to a crossing so that
+    # both candidates of each example show
+    bases = (0, 3, 8, 53, 55, 57, 58, 2, 4)
+    for spread, level in ((0.0, 0), (0.3, 4)):
+        for first in range(0, len(bases), 3):
+            groups = []
+            for index, base in enumerate(bases[first:first + 3]):
+                example = example_a if index % 2 == 0 else example_b
+                groups.append((4 + 7 * index, base, example))
+            case.feed(start, brem_rows(case, groups, level, spread))
+            start += PACE
+        groups = [(4, 50, example_b), (11, 55, example_a), (18, 57, example_b)]
+        case.feed(start, brem_rows(case, groups, level, spread))
+        start += PACE
+    # chains of four clusters five apart, two to a crossing
+    for spread, level in ((0.0, 0), (0.35, 3)):
+        for first in range(0, len(chains), 2):
+            groups = [(5, (3, 52, 28, 57)[first // 2], chains[first]),
+                      (15, (28, 57, 3, 50)[first // 2], chains[first + 1])]
+            case.feed(start, brem_rows(case, groups, level, spread))
+            start += PACE
+    # three and four apart, and neighbors that stay apart at six
+    rows = noise(rng, 2)
+    for row, first, second, energies in ((4, 10, 13, (300, 200)), (9, 30, 34, (200, 250)),
+                                         (14, 40, 46, (300, 100)), (19, 58, 1, (300, 310))):
+        shower(rows, rng, row, first, energies[0], 0.3)
+        shower(rows, rng, row, second, energies[1], 0.3)
+    case.feed(start, rows)
+    start += PACE
+    # saturated brem sums
+    for _ in range(2):
+        rows = noise(rng, 3)
+        for row, column in ((5, 12), (12, 33), (18, 58)):
+            saturating(rows, rng, row, column)
+            shower(rows, rng, row, column + rng.choice((-5, -4, 4, 5)), rng.randrange(600, 850), 0.7, floor=0.9)
+        case.feed(start, rows)
+        start += PACE
+    # random rows full of close clusters
+    for _ in range(4):
+        rows = noise(rng, 3)
+        for row in (3, 13):
+            column = rng.randrange(60)
+            for _ in range(rng.randrange(3, 7)):
+                shower(rows, rng, row, column, rng.randrange(40, 700), rng.uniform(0.05, 0.4))
+                column += rng.randrange(3, 7)
+        case.feed(start, rows)
+        start += PACE
+    return case
+
+
+def lists():
+    case = Case("lists", seed=404)
+    rng = case.rng
+    for index in range(24):
+        start = FIRST_START + PACE * index
+        kind = index % 4
+        if kind == 3:
+            # equal ET ties at several places, no noise
+            rows = blank()
+            energy = rng.randrange(100, 400)
+            places = rng.sample([(row, column) for row in range(5, 22, 3) for column in range(1, 55, 6)], 9)
+            for row, column in places:
+                place(rows, row, column, energy)
+            place(rows, 2, 57, energy)
+        else:
+            rows, spots = random_rows(rng, True, rng.randrange(3, 8), level=rng.randrange(0, 7),
+                                      heavy=0, top=300)
+            top = rng.randrange(700, 1000)
+            shower(rows, rng, 2, rng.choice((55, 56, 57, 58, 59)), top, rng.uniform(0.3, 0.6))
+            if kind == 1:
+                # ten clusters in tile 11, zig-zag so that no seed claims another
+                for row in range(4, 22, 2):
+                    column = 58 if (row // 2) % 2 == 0 else 55
+                    shower(rows, rng, row, column, top - 10 * row, rng.uniform(0.05, 0.3))
+            if kind == 2:
+                for column in (5, 15, 25):
+                    shower(rows, rng, 2, column, rng.randrange(200, 600), 0.3)
+        tracks = case.random_tracks(start, [(2, 57), (10, 57)], rng.randrange(0, 6))
+        case.feed(start, rows, tracks)
+    return case
+
+
+def settings():
+    case = Case("settings", seed=505)
+    rng = case.rng
+
+    def crossing(start):
+        rows = noise(rng, rng.randrange(0, 5))
+        spots = []
+        for _ in range(rng.randrange(8, 16)):
+            row = rng.randrange(2, 22)
+            column = rng.randrange(60)
+            shower(rows, rng, row, column, rng.randrange(17, 160), rng.uniform(0.05, 0.7))
+            spots.append((row, column))
+        tracks = case.random_tracks(start, spots, rng.randrange(3, 9))
+        case.feed(start, rows, tracks)
+
+    sets = [random_settings(rng) for _ in range(9)]
+    # a commit before traffic starts
+    case.commit(0, sets[0], search=False)
+    starts = [250 + PACE * index for index in range(12)]
+    for start in starts:
+        crossing(start)
+    # commits in back-to-back traffic
+    case.commit(285, sets[1])
+    case.commit(430, sets[2])
+    # two commits in a beam gap, the later one wins
+    gap_end = 1000
+    case.commit(600, sets[3], search=False)
+    case.commit(case.apb_idle() + 2, sets[4], search=False, queue=True)
+    # the second start is one cycle short of the 48-cycle hold
+    block = [gap_end] + [gap_end + 47 + PACE * index for index in range(17)]
+    for start in block:
+        crossing(start)
+    # a set that lands while the one before is still loading
+    loading = None
+    for cycle in range(gap_end - 60, gap_end + 20):
+        writes, edge, made, arrival, send = case.commit_plan(cycle, sets[5])
+        if gap_end + 2 < made - 2 and arrival + 2 < gap_end + 47:
+            loading = cycle
+            break
+    if loading is None:
+        raise RuntimeError("settings: no commit lands inside the load window")
+    case.commit(loading, sets[5], search=False)
+    case.commit(gap_end + 140, sets[6])
+    # a staging write while the set is in flight counts at the next commit
+    changed = sets[7]._replace(seed_thr=sets[6].seed_thr + 7)
+    case.stage(case.apb_idle(), changed)
+    case.commit(gap_end + 270, sets[7]._replace(seed_thr=changed.seed_thr, shape_k=changed.shape_k))
+    return case
+
+
+def rho():
+    case = Case("rho", seed=606)
+    rng = case.rng
+    for index in range(30):
+        start = FIRST_START + PACE * index
+        rows = noise(rng, (index * 3) % 7)
+        spots = []
+        for _ in range(rng.randrange(4, 11)):
+            row = rng.randrange(2, 22)
+            column = rng.randrange(60)
+            shower(rows, rng, row, column, rng.randrange(40, 350), rng.uniform(0.1, 0.45))
+            spots.append((row, column))
+        if index % 6 == 5:
+            for _ in range(2):
+                saturating(rows, rng, rng.randrange(2, 22), rng.randrange(60))
+        if index % 6 == 2:
+            # a crowded tile row lifts its neighbors' annulus
+            band = rng.randrange(4)
+            for tile in range(rng.randrange(12)):
+                shower(rows, rng, 4 + 5 * band, 5 * tile + 2, rng.randrange(100, 500), 0.4)
+        tracks = case.random_tracks(start, spots, rng.randrange(0, 4))
+        case.feed(start, rows, tracks)
+    case.commit(FIRST_START + PACE * 12, DEFAULTS._replace(tower_iso=60))
+    case.commit(FIRST_START + PACE * 21, DEFAULTS._replace(tower_iso=700))
+    return case
+
+
+def tracks():
+    case = Case("tracks", seed=707)
+    rng = case.rng
+    clusters = [(10, 20), (15, 40), (5, 57), (19, 2)]
+
+    def cluster_rows():
+        rows = noise(rng, 3)
+        for row, column in clusters:
+            shower(rows, rng, row, column, rng.randrange(100, 400), 0.2)
+        return rows
+
+    def near(index, deta, dphi, pt=20, qual=8):
+        row, column = clusters[index]
+        return model.track_word(pt, row - 2 + deta, column + dphi, qual)
+
+    # tracks outside every window before the first start
+    case.track(FIRST_START - 40, near(0, 0, 0))
+    case.track(FIRST_START - 1, near(0, 0, 0))
+    start = FIRST_START
+    # more tracks than slots, the later ones would all match
+    words = [near(0, 5, 9) for _ in range(model.TRACK_SLOTS)] + [near(0, 0, 0, 4095) for _ in range(4)]
+    case.feed(start, cluster_rows(), list(enumerate(words)))
+    start += 60
+    # tracks in the start cycle, at s+25, and at s+26 with no new start
+    case.feed(start, cluster_rows(), [(0, near(1, 0, 0)), (25, near(2, 1, -1)), (26, near(3, 0, 0))])
+    start += 60
+    # s+26 that is the next start
+    case.feed(start, cluster_rows(), [(0, near(0, 1, 1)), (25, near(1, -1, 2))])
+    case.feed(start + PACE, cluster_rows(), [(0, near(2, 0, 0)), (25, near(3, 2, 3))])
+    start += 90
+    # window edges at the default settings
+    for index in range(2):
+        edges = []
+        limits = DEFAULTS
+        for deta, dphi in ((limits.match_deta, limits.match_dphi), (-limits.match_deta, -limits.match_dphi),
+                           (limits.match_deta + 1, 0), (0, limits.match_dphi + 1),
+                           (-limits.match_deta - 1, 0), (0, -limits.match_dphi - 1),
+                           (limits.cone_deta, limits.cone_dphi), (-limits.cone_deta, limits.cone_dphi + 1)):
+            edges.append(near(index * 2, deta, dphi, rng.randrange(10, 60)))
+        case.feed(start, cluster_rows(), list(zip(range(0, 24, 3), edges)))
+        start += 60
+    # quality cut at the default TRK_QUAL of 1
+    words = [near(1, 0, 0, 30, 0), near(1, 1, 1, 30, 1), near(2, 0, 0, 500, 0), near(2, 4, 4, 500, 0),
+             near(3, 0, 0, 30, 15), near(3, 5, 7, 100, 1)]
+    case.feed(start, cluster_rows(), list(zip(range(1, 25, 4), words)))
+    start += 60
+    # nmatch saturation and a saturated cone sum
+    words = [near(0, rng.randrange(-2, 3), rng.randrange(-3, 4)) for _ in range(model.TRACK_SLOTS)]
+    case.feed(start, cluster_rows(), list(zip(range(2, 26, 3), words)))
+    start += 60
+    words = [near(1, 5, 8, 4095) for _ in range(5)] + [near(1, -6, -8, 4095) for _ in range(3)]
+    case.feed(start, cluster_rows(), list(zip(range(0, 24, 3), words)))
+    start += 60
+    # extreme track coordinates
+    words = [model.track_word(99, -128, -128, 15), model.track_word(99, 127, 127, 15),
+             model.track_word(99, -1, 0, 15), model.track_word(99, 0, -1, 15), model.track_word(99, 20, 60, 15)]
+    case.feed(start, cluster_rows(), list(zip(range(0, 25, 5), words)))
+    start += 60
+    # tracks in a gap belong to no crossing
+    case.track(start - 20, near(0, 0, 0))
+    case.track(start - 2, near(0, 0, 0))
+
+    # new windows and quality, then window edges again
+    wide = Settings(16, 205, 4, 6, 9, 12, 3, 150, 200)
+    case.commit(start, wide)
+    start += 140
+    for index in range(3):
+        edges = []
+        for deta, dphi in ((wide.match_deta, wide.match_dphi), (wide.match_deta + 1, wide.match_dphi),
+                           (-wide.cone_deta, -wide.cone_dphi), (-wide.cone_deta - 1, 0),
+                           (0, wide.cone_dphi + 1), (1, 1)):
+            edges.append(near(index, deta, dphi, rng.randrange(10, 90), rng.choice((2, 3, 4))))
+        case.feed(start, cluster_rows(), list(zip(range(0, 24, 4), edges)))
+        start += 40
+    narrow = Settings(16, 205, 0, 0, 15, 15, 15, 16383, 200)
+    case.commit(start, narrow)
+    start += 140
+    for index in range(3):
+        words = [near(index, 0, 0, 50, 15), near(index, 0, 0, 50, 14), near(index, 15, -15, 60, 15),
+                 near(index, 16, 0, 70, 15), near(index, 1, 0, 80, 15)]
+        case.feed(start, cluster_rows(), list(zip(range(0, 25, 5), words)))
+        start += 40
+    # random tracks at 26-cycle spacing
+    for index in range(6):
+        case.feed(start, cluster_rows(), case.random_tracks(start, clusters, rng.randrange(0, 14)))
+        start += PACE
+    return case
+
+
+def protocol():
+    case = Case("protocol", seed=808)
+    rng = case.rng
+
+    def rows():
+        return random_rows(rng, True, rng.randrange(3, 9), level=3)[0]
+
+    start = FIRST_START
+    # a stray row and a start without valid before any crossing
+    case.at(start - 30).valid = 1
+    case.at(start - 30).row = rows()[5]
+    case.at(start - 20).start = 1
+    case.feed(start, rows())
+    # a start 25 cycles later is rejected, and so are its rows
+    case.feed(start + 25, rows(), flag=False)
+    case.at(start + 25).start = 1
+    start += 25 + PACE
+    case.feed(start, rows())
+    # starts in mid-crossing are rejected, their rows stay data
+    data = rows()
+    case.feed(start + PACE, data)
+    case.at(start + PACE + 10).start = 1
+    case.at(start + PACE + 23).start = 1
+    start += 2 * PACE
+    # missing rows
+    case.feed(start, rows(), missing=(1, 5, 12, 22, 23))
+    start += PACE
+    case.feed(start, rows(), missing=(2, 3, 4, 5, 6, 7, 8, 9))
+    start += PACE
+    # too many rows
+    case.feed(start, rows(), rows_sent=30)
+    start += 40
+    # xtal_start without xtal_valid, inside a crossing and in a gap
+    case.feed(start, rows(), missing=(7,))
+    case.at(start + 7).start = 1
+    case.at(start + 40).start = 1
+    start += 60
+    # 24 rows with no start at all
+    case.feed(start, rows(), flag=False)
+    start += 40
+    # back to back, with tracks, then a start at s+26 after a rejected one at s+24
+    for index in range(4):
+        case.feed(start, rows(), case.random_tracks(start, [(10, 30)], rng.randrange(0, 6)))
+        start += PACE
+    case.at(start - 2).start = 1
+    case.at(start - 2).valid = 1
+    case.feed(start, rows())
+    start += PACE
+    # register errors and a CTRL write that commits nothing
+    case.apb(start + 100, model.OP_READ_ERROR, 0x014)
+    case.apb(start + 100, model.OP_READ_ERROR, 0xFFC)
+    case.apb(start + 100, model.OP_WRITE_ERROR, model.ADDR_ID, 0x12345678)
+    case.apb(start + 100, model.OP_WRITE_ERROR, model.ADDR_CROSSINGS, 0xFFFFFFFF)
+    case.apb(start + 100, model.OP_WRITE_ERROR, 0x030, 1)
+    case.apb(start + 100, model.OP_WRITE, model.ADDR_CTRL, 2)
+    case.apb(start + 100, model.OP_READ, model.ADDR_CTRL)
+    case.apb(start + 100, model.OP_READ, model.ADDR_ID)
+    start += 400
+    case.feed(start, rows())
+    return case
+
+
+def quiet_before(case, release):
+    for cycle in range(release - 4, release + 8):
+        line = case.lines.get(cycle)
+        if line is not None:
+            del case.lines[cycle]
+
+
+def traffic(case, first, count, level=4, thresholds=None):
+    rng = case.rng
+    for index in range(count):
+        start = first + PACE * index
+        if thresholds and index == 0:
+            rows = threshold_rows(case, thresholds)
+            case.feed(start, rows, case.random_tracks(start, [(10, 30)], rng.randrange(0, 4)))
+            continue
+        rows, spots = random_rows(rng, case.ring, rng.randrange(4, 12), level=rng.randrange(0, level + 1))
+        for _ in range(6):
+            row = rng.randrange(2, 22)
+            column = rng.randrange(60)
+            shower(rows, rng, row, column, rng.randrange(17, 80), rng.uniform(0.05, 0.6), case.ring)
+            spots.append((row, column))
+        case.feed(start, rows, case.random_tracks(start, spots, rng.randrange(0, 7)))
+    return first + PACE * count
+
+
+def threshold_rows(case, thresholds):
+    """Few clusters just at and above each threshold, so that every set shows."""
+    rng = case.rng
+    rows = noise(rng, 1)
+    energies = sorted({energy for threshold in thresholds for energy in (threshold, threshold + 1, threshold + 3)})
+    places = [(row, column) for row in (4, 10, 16) for column in range(3, 60, 8)]
+    for (row, column), energy in zip(rng.sample(places, len(energies)), energies):
+        shower(rows, rng, row, column, max(energy, 2), rng.uniform(0.0, 0.5))
+    return rows
+
+
+def core_reset():
+    case = Case("core_reset", seed=909)
+    rng = case.rng
+    end = traffic(case, FIRST_START, 12)
+    case.commit(FIRST_START + 60, random_settings(rng)._replace(seed_thr=25))
+    for commits in (1, 2):
+        # reset in mid-traffic: one slot is left out so that no crossing is
+        # half way out, and the two crossings after it are lost
+        killed = traffic(case, end + PACE, 2)
+        assert_at = killed - PACE + 20
+        rows, _ = random_rows(rng, True, 6)
+        case.feed(assert_at + 2, rows, flag=False)
+        case.at(assert_at + 2).start = 1
+        release = case.core_reset(assert_at, 8)
+        quiet_before(case, release)
+        case.request_arrival(release)
+        # an access in the first pclk cycle after the release
+        case.apb(release, model.OP_READ, model.ADDR_SEED)
+        # a stray row, an early start, and the last start before the core is ready
+        case.at(release + 30).valid = 1
+        case.at(release + 40).valid = 1
+        case.at(release + 40).start = 1
+        case.at(release + 63).valid = 1
+        case.at(release + 63).start = 1
+        end = traffic(case, release + 64, 10, thresholds=(16, case.staging.seed_thr))
+        if commits == 1:
+            case.commit(release + 120, random_settings(rng)._replace(seed_thr=40))
+    return case
+
+
+def apb_reset():
+    case = Case("apb_reset", seed=1010)
+    rng = case.rng
+    end = traffic(case, FIRST_START, 14)
+    case.commit(FIRST_START + 20, random_settings(rng)._replace(seed_thr=45, shape_k=240, tower_iso=40))
+    end = traffic(case, end, 1)
+    # presetn in mid-traffic; the first read is held through the reset
+    assert_at = end - PACE + 5
+    first, release = case.apb_reset(assert_at, 4)
+    read_at = CLOCKS.core_at_or_after(CLOCKS.pclk_time(first + 1)) + 1
+    # the queue estimate knows nothing of apb_pready, so it is set by hand here
+    case.apb_edge = 0
+    case.apb(read_at, model.OP_READ, model.ADDR_SEED)
+    case.apb_edge = release + 3
+    case.apb(read_at, model.OP_READ, model.ADDR_MATCH)
+    case.apb(read_at, model.OP_READ, model.ADDR_ISO)
+    case.apb(read_at, model.OP_READ, model.ADDR_ID)
+    release_cycle = CLOCKS.core_at_or_after(CLOCKS.pclk_time(release))
+    later = release_cycle + 45
+    traffic(case, later, 12, thresholds=(16, 45))
+    case.commit(later + 5 * PACE, random_settings(rng))
+    return case
+
+
+def both_resets():
+    case = Case("both_resets", seed=1111)
+    rng = case.rng
+    end = traffic(case, FIRST_START, 10)
+    case.commit(FIRST_START + 10, random_settings(rng)._replace(seed_thr=50))
+    # both resets together at their minimum lengths, in mid-traffic
+    killed = traffic(case, end + PACE, 2)
+    assert_at = killed - PACE + 20
+    release = case.core_reset(assert_at, 8)
+    first, apb_release = case.apb_reset(assert_at, 4)
+    quiet_before(case, release)
+    case.starts = [start for start in case.starts if start < release]
+    apb_release_cycle = CLOCKS.core_at_or_after(CLOCKS.pclk_time(apb_release))
+    arrival = case.request_arrival(release)
+    end = traffic(case, max(release + 64, apb_release_cycle + 45, arrival + 3), 4, thresholds=(16, 50))
+    # a core reset in each cycle of a settings transfer
+    cycle = end + 60
+    for offset in range(16):
+        settings = case.staging._replace(seed_thr=20 + 15 * offset, shape_k=120 + 8 * offset)
+        made, _ = case.commit(cycle, settings, search=False)
+        release = case.core_reset(made + offset, 8)
+        arrival = case.request_arrival(release)
+        start = max(release + 64, arrival + 3)
+        thresholds = (16, settings.seed_thr - 15, settings.seed_thr)
+        case.feed(start, threshold_rows(case, thresholds), case.random_tracks(start, [(10, 20)], rng.randrange(0, 5)))
+        cycle = start + 50
+    traffic(case, cycle + 40, 2)
+    return case
+
+
+def open_edges():
+    case = Case("open_edges", halo=OPEN, seed=1212)
+    rng = case.rng
+    start = FIRST_START
+    for index in range(14):
+        rows = noise(rng, rng.randrange(0, 5))
+        spots = []
+        for row in range(2 + index % 3, 22, 7 if index % 2 == 0 else 10):
+            for column in (rng.randrange(0, 3), rng.randrange(57, 60)):
+                if rng.random() < 0.15:
+                    saturating(rows, rng, row, column, ring=False)
+                else:
+                    shower(rows, rng, row, column, rng.randrange(40, 700), rng.uniform(0.1, 0.6), ring=False)
+                spots.append((row, column))
+            if index % 2:
+                shower(rows, rng, row, rng.choice((4, 5, 6, 53, 54, 55)), rng.randrange(30, 300), 0.3, ring=False)
+        for row in (0, 1, 22, 23):
+            place(rows, row, rng.choice((0, 1, 58, 59)), rng.randrange(100, 900), ring=False)
+        words = []
+        for _ in range(rng.randrange(0, 9)):
+            row, column = rng.choice(spots)
+            words.append(model.track_word(rng.randrange(1, 200), row - 2 + rng.randrange(-2, 3),
+                                          column + rng.randrange(-4, 5), rng.randrange(1, 16)))
+        case.feed(start, rows, list(zip(sorted(rng.sample(range(26), len(words))), words)))
+        start += PACE if index % 3 else 40
+    return case
+
+
+RUNS = [workload, seeds, brem, lists, settings, rho, tracks, protocol,
+        core_reset, apb_reset, both_resets, open_edges]
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+    with open(os.path.join(CASES, "README.txt"), "w") as handle:
+        handle.write("Generated by model/gen_cases.py; do not edit.\n")
+    total = 0
+    print("%-12s %5s %6s %6s %5s %4s %8s %8s %6s %5s %7s" % (
+        "run", "halo", "cycles", "events", "cross", "kill", "bytes", "clusters", "joined", "sat", "matched"))
+    for build in RUNS:
+        summary = build().finish()
+        total += summary["bytes"]
+        print("%-12s %5s %6d %6d %5d %4d %8d %8d %6d %5d %7d" % (
+            summary["name"], summary["halo"], summary["cycles"], summary["events"], summary["crossings"],
+            summary["killed"], summary["bytes"], summary["clusters"], summary["joined"],
+            summary["saturated"], summary["matched"]))
+        print("    words %d, brem %d, matched %d, saturated ET %d; saturated %s; counters %s" % (
+            summary["words"], summary["brem_words"], summary["matched_words"], summary["saturated_words"],
+            summary["saturated_detail"], summary["counters"]))
+    print("total %d bytes" % total)
+
+
+if __name__ == "__main__":
+    main()
