@@ -829,7 +829,8 @@ def run(stim, events, halo_mode, period_ps=943, strict=True, fill_reads=True):
             else:
                 count("tracks_dropped", cycle)
 
-        if current is not None and not current.get("done") and cycle == current["start"] + ROWS - 1:
+        # matching uses every stored track, so the crossing closes with its track window
+        if current is not None and not current.get("done") and cycle == current["start"] + TRACK_WINDOW - 1:
             finish(current)
             current["done"] = True
 
