@@ -1,0 +1,98 @@
+{
+  "top": "egid",
+  "files": [
+    "rtl/egid_pkg.sv",
+    "rtl/egid_clock_gate.sv",
+    "rtl/egid_sync.sv",
+    "rtl/egid_window.sv",
+    "rtl/egid_seed.sv",
+    "rtl/egid_sums.sv",
+    "rtl/egid_brem.sv",
+    "rtl/egid_towers.sv",
+    "rtl/egid_list.sv",
+    "rtl/egid_track_match.sv",
+    "rtl/egid_chain.sv",
+    "rtl/egid_tile.sv",
+    "rtl/egid_counter.sv",
+    "rtl/egid_status.sv",
+    "rtl/egid_apb.sv",
+    "rtl/egid_config.sv",
+    "rtl/egid_reset.sv",
+    "rtl/egid_timing.sv",
+    "rtl/egid_feed.sv",
+    "rtl/egid_tracks.sv",
+    "rtl/egid_rho.sv",
+    "rtl/egid_output.sv",
+    "rtl/egid.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "egid_tb",
+    "files": [
+      "tb/egid_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=seeds",
+      "+test=brem",
+      "+test=lists",
+      "+test=settings",
+      "+test=rho",
+      "+test=tracks",
+      "+test=protocol",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=both_resets",
+      "+test=open_edges"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/egid_model.py",
+  "macros": [
+    "egid_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/egid/config.mk",
+    "sdc": [
+      "flow/egid/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_max_latency_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

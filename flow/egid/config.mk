@@ -1,0 +1,64 @@
+export PLATFORM = asap7
+export DESIGN_NAME = egid
+export DESIGN_NICKNAME = egid
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+TILE_VIEWS = $(PROJECT_ROOT)/build/egid_tile/views
+
+# synthesis
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+  egid_pkg.sv \
+  egid_clock_gate.sv \
+  egid_sync.sv \
+  egid_counter.sv \
+  egid_reset.sv \
+  egid_apb.sv \
+  egid_config.sv \
+  egid_feed.sv \
+  egid_timing.sv \
+  egid_tracks.sv \
+  egid_rho.sv \
+  egid_status.sv \
+  egid_output.sv \
+  egid_tile.sv \
+  egid.sv)
+export SDC_FILE = $(PROJECT_ROOT)/flow/egid/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = egid_tile
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# Flops and clock buffers take the first flavor named here.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(TILE_VIEWS)/egid_tile.lef
+export ADDITIONAL_LIBS = $(TILE_VIEWS)/egid_tile_ss.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/egid_tile_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/egid_tile_ff.lib
+
+# floorplan
+# South strip of 8 rows, the tile row at y 2.88 and a north strip of 16 rows from y 147.42.
+# The tiles sit on the M4 and M5 track grids, so that their pins are on the top's tracks.
+export DIE_AREA = 0 0 599.04 151.74
+export CORE_AREA = 0 0 599.04 151.74
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export TILE_ORIGIN = 2.016 2.88
+export TILE_PITCH = 49.92
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 0.7
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,58 @@
+export PLATFORM = asap7
+export DESIGN_NAME = egid_tile
+export DESIGN_NICKNAME = egid_tile
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
+
+# synthesis
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+  egid_pkg.sv \
+  egid_clock_gate.sv \
+  egid_window.sv \
+  egid_seed.sv \
+  egid_sums.sv \
+  egid_brem.sv \
+  egid_towers.sv \
+  egid_list.sv \
+  egid_track_match.sv \
+  egid_chain.sv \
+  egid_tile.sv)
+export SDC_FILE = $(PROJECT_ROOT)/flow/egid_tile/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE =
+
+# Flops and clock buffers take the first flavor named here.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
+
+# floorplan
+export DIE_AREA = 0 0 45.92 143.64
+export CORE_AREA = 0 0 45.92 143.64
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/tile_pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/tile_pdn.tcl
+
+# M5 strap pairs, symmetric about the middle of the tile so that clk_core lies between two
+export POWER_STRAP_WIDTH = 0.216
+export POWER_STRAP_SPACING = 0.264
+export POWER_STRAP_PITCH = 5.76
+export POWER_STRAP_OFFSET = 2.448
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+
+# placement
+export PLACE_DENSITY = 0.70
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,62 @@
+# EGID tile, scan shift mode (ps, fF)
+
+# Core clock
+create_clock -name clk_core -period 10000 [get_ports clk_core]
+set_clock_uncertainty -setup 28 [get_clocks clk_core]
+set_clock_uncertainty -hold 10 [get_clocks clk_core]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Scan shift mode holds scan_en high, so every flop takes its SI input.
+set_case_analysis 1 [get_ports scan_en]
+
+# Drivers
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [all_inputs -no_clocks]
+
+# The timing views are written with TIMING_VIEW set, which leaves the clock
+# port undriven. write_timing_model adds that driver's delay to every arc,
+# which would show the top about 25 ps of hold margin that is not there.
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R [get_ports clk_core]
+}
+
+# Loads
+set_load 4 [get_ports {west_out_* east_out_* chain_out_* scan_out}]
+set_load 10 [get_ports tower_out_*]
+
+# Budgets against the mean register clock arrival
+# Every port keeps its functional budget in this mode. The kit's scan flop
+# checks D against its clock even with SE high, so these paths are timed.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk_core]
+
+# West and east halo, candidate chain
+# A minimum input delay of -85 ps covers the neighbor's clock offset, its
+# derate and the hold uncertainty. The hold delay then sits in this tile
+# ahead of its first flop, and the 4 um channel needs no buffer.
+set_input_delay {*}$outside -max 490 [get_ports {west_in_* east_in_* chain_in_*}]
+set_input_delay {*}$outside -min -85 [get_ports {west_in_* east_in_* chain_in_*}]
+set_output_delay {*}$outside -max 765 [get_ports {west_out_* east_out_* chain_out_*}]
+set_output_delay {*}$outside -min 0 [get_ports {west_out_* east_out_* chain_out_*}]
+
+# Scan chains
+# The chains run tile to tile like the halo, so their ports take the halo
+# budgets, as in functional mode.
+set_input_delay {*}$outside -max 490 [get_ports scan_in]
+set_input_delay {*}$outside -min -85 [get_ports scan_in]
+set_output_delay {*}$outside -max 765 [get_ports scan_out]
+set_output_delay {*}$outside -min 0 [get_ports scan_out]
+
+# Crystal feed and tracks, south edge
+set_input_delay {*}$outside -max 300 [get_ports {xtal_* trk_*}]
+set_input_delay {*}$outside -min 0 [get_ports {xtal_* trk_*}]
+
+# Settings, rho, tile index and reset, north edge
+set_input_delay {*}$outside -max 300 [get_ports {cfg_* rho_value tile_index rst_core_n}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_* rho_value tile_index rst_core_n}]
+
+# Tower sums, north edge
+set_output_delay {*}$outside -max 300 [get_ports tower_out_*]
+set_output_delay {*}$outside -min 0 [get_ports tower_out_*]

@@ -1,0 +1,170 @@
+// Chain stage: merge of the incoming candidate stream with the tile's list.
+//
+// The first word of a burst on chain_in is the hand-off, at which we copy
+// the six matched list entries into the held list. In each of the next six
+// cycles the registered input word is compared with every held entry, the
+// better of the word and the head goes to the output register at the pins,
+// and the word is inserted in order, so the held list stays sorted and the
+// stream leaves two cycles after it came in.
+module egid_chain
+  import egid_pkg::*;
+#(
+  localparam int ENTRIES = 6
+) (
+  input  logic                              clk,
+  input  logic                              rst_n,
+  input  logic                              scan_en,
+
+  input  logic [WORD_BITS-1:0]              chain_in_data,
+  input  logic                              chain_in_valid,
+  output logic [WORD_BITS-1:0]              chain_out_data,
+  output logic                              chain_out_valid,
+  output logic                              handoff,
+
+  input  logic [ENTRIES-1:0]                local_valid,
+  input  logic [ENTRIES-1:0][SUM_BITS-1:0]  local_et,
+  input  logic [ENTRIES-1:0][4:0]           local_eta,
+  input  logic [ENTRIES-1:0][5:0]           local_phi,
+  input  logic [ENTRIES-1:0]                local_shape,
+  input  logic [ENTRIES-1:0]                local_brem,
+  input  logic [ENTRIES-1:0][SUM_BITS-1:0]  local_tower_iso,
+  input  logic [ENTRIES-1:0]                local_tower_pass,
+  input  logic [ENTRIES-1:0]                local_trk_iso,
+  input  logic [ENTRIES-1:0]                local_matched,
+  input  logic [ENTRIES-1:0][2:0]           local_nmatch
+);
+
+  typedef logic [WORD_BITS-1:0] word_t;
+
+  // a valid word always beats an empty one
+  function automatic logic beats(word_t a, word_t b);
+    logic [24:0] a_key;
+    logic [24:0] b_key;
+    a_key = {~a[W_ET_LSB +: SUM_BITS], a[W_ETA_LSB +: 5], a[W_PHI_LSB +: 6]};
+    b_key = {~b[W_ET_LSB +: SUM_BITS], b[W_ETA_LSB +: 5], b[W_PHI_LSB +: 6]};
+    return a[W_VALID] && (!b[W_VALID] || a_key < b_key);
+  endfunction
+
+  // matched words of the list
+  word_t [ENTRIES-1:0] local_word;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_word
+    assign local_word[e] = {local_nmatch[e], local_tower_pass[e], local_trk_iso[e], local_matched[e],
+                            local_brem[e], local_shape[e], local_valid[e], local_tower_iso[e],
+                            local_phi[e], local_eta[e], local_et[e]};
+  end
+
+  // input register
+  logic  in_valid;
+  word_t in_word;
+  logic  in_clk;
+
+  assign handoff = chain_in_valid && !in_valid;
+
+  egid_clock_gate u_in_gate (
+    .clk     (clk),
+    .enable  (chain_in_valid),
+    .scan_en (scan_en),
+    .gclk    (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_word <= chain_in_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= chain_in_valid;
+    end
+  end
+
+  // merge step
+  word_t [ENTRIES-1:0] held;
+  logic  [ENTRIES-1:0] ahead;
+  word_t               winner;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_ahead
+    assign ahead[e] = beats(in_word, held[e]);
+  end
+
+  assign winner = ahead[0] ? in_word : held[0];
+
+  // held list
+  logic held_clk;
+  logic last_clk;
+
+  egid_clock_gate u_held_gate (
+    .clk     (clk),
+    .enable  (handoff || in_valid),
+    .scan_en (scan_en),
+    .gclk    (held_clk)
+  );
+
+  for (genvar e = 0; e < ENTRIES - 1; e++) begin : g_held
+    word_t stepped;
+
+    assign stepped = !ahead[e+1] ? held[e+1] : !ahead[e] ? in_word : held[e];
+
+    always_ff @(posedge held_clk) begin
+      held[e] <= handoff ? local_word[e] : stepped;
+    end
+  end
+
+  // Only five words follow the first step, so the last entry is never refilled.
+  egid_clock_gate u_last_gate (
+    .clk     (clk),
+    .enable  (handoff),
+    .scan_en (scan_en),
+    .gclk    (last_clk)
+  );
+
+  always_ff @(posedge last_clk) begin
+    held[ENTRIES-1] <= local_word[ENTRIES-1];
+  end
+
+  // output register at the pins
+  logic out_clk;
+
+  egid_clock_gate u_out_gate (
+    .clk     (clk),
+    .enable  (in_valid || chain_out_valid || !rst_n),
+    .scan_en (scan_en),
+    .gclk    (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (!rst_n || !in_valid || !winner[W_VALID]) begin
+      chain_out_data <= '0;
+    end else begin
+      chain_out_data <= winner;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      chain_out_valid <= 1'b0;
+    end else begin
+      chain_out_valid <= in_valid;
+    end
+  end
+
+  // burst length
+  logic [2:0] burst_words;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_words <= '0;
+    end else if (handoff) begin
+      burst_words <= 3'd1;
+    end else if (chain_in_valid) begin
+      burst_words <= burst_words + 3'd1;
+    end
+  end
+
+  // A reset can cut a burst short, because the top enters reset a cycle before the tiles.
+  at_most_six_words: assert property (@(posedge clk) disable iff (!rst_n)
+    !(in_valid && chain_in_valid) || burst_words < 3'd6);
+
+endmodule
