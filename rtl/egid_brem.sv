@@ -134,13 +134,31 @@ module egid_brem
   assign b_west_remote = !lane_valid[0] && west_valid && {1'b0, position_b} + {1'b0, west_gap} <= 4'd4;
   assign b_east_remote = east_valid && east_gap <= position_b;
 
+  // Compare as a prefix tree: the neighbor's energy arrives late from the halo
+  // port, and a ripple comparator misses the cycle by about 90 ps.
+  function automatic logic at_least(input logic [13:0] a, input logic [13:0] b);
+    logic [15:0] greater;
+    logic [15:0] equal;
+    greater = {2'b00, a & ~b};
+    equal = {2'b11, ~(a ^ b)};
+    for (int span = 1; span < 16; span = span * 2) begin
+      for (int bit_index = 15; bit_index >= 0; bit_index--) begin
+        if (bit_index % (2 * span) == 2 * span - 1) begin
+          greater[bit_index] = greater[bit_index] | (equal[bit_index] & greater[bit_index - span]);
+          equal[bit_index] = equal[bit_index] & equal[bit_index - span];
+        end
+      end
+    end
+    return greater[15] | equal[15];
+  endfunction
+
   // equal energies go to the western cluster
-  assign west_over_a = west_energy >= energy_a;
-  assign west_over_b = west_energy >= energy_b;
-  assign west_over_east = west_energy >= east_energy;
-  assign a_over_b = energy_a >= energy_b;
-  assign a_over_east = energy_a >= east_energy;
-  assign b_over_east = energy_b >= east_energy;
+  assign west_over_a = at_least(west_energy, energy_a);
+  assign west_over_b = at_least(west_energy, energy_b);
+  assign west_over_east = at_least(west_energy, east_energy);
+  assign a_over_b = at_least(energy_a, energy_b);
+  assign a_over_east = at_least(energy_a, east_energy);
+  assign b_over_east = at_least(energy_b, east_energy);
 
   assign primary_next[0] = lane_valid[0] && !(a_west_remote && west_over_a) && !(lane_valid[1] && !a_over_b)
                            && !(a_east_remote && !a_over_east);

@@ -2,7 +2,7 @@
 package egid_pkg;
 
   // sizing
-  localparam int TRACK_SLOTS = 8;
+  localparam int TRACK_SLOTS = 6;
   localparam int SLOT_BITS = 4;
   localparam int TILES = 12;
   localparam int TILE_COLUMNS = 5;
