@@ -81,15 +81,19 @@ module egid_chain
   end
 
   // merge step
-  word_t [ENTRIES-1:0] held;
+  word_t [ENTRIES-2:0] held;
+  word_t               held_last;
+  word_t [ENTRIES-1:0] entry;
   logic  [ENTRIES-1:0] ahead;
   word_t               winner;
 
+  assign entry = {held_last, held};
+
   for (genvar e = 0; e < ENTRIES; e++) begin : g_ahead
-    assign ahead[e] = beats(in_word, held[e]);
+    assign ahead[e] = beats(in_word, entry[e]);
   end
 
-  assign winner = ahead[0] ? in_word : held[0];
+  assign winner = ahead[0] ? in_word : entry[0];
 
   // held list
   logic held_clk;
@@ -105,7 +109,7 @@ module egid_chain
   for (genvar e = 0; e < ENTRIES - 1; e++) begin : g_held
     word_t stepped;
 
-    assign stepped = !ahead[e+1] ? held[e+1] : !ahead[e] ? in_word : held[e];
+    assign stepped = !ahead[e+1] ? entry[e+1] : !ahead[e] ? in_word : entry[e];
 
     always_ff @(posedge held_clk) begin
       held[e] <= handoff ? local_word[e] : stepped;
@@ -121,7 +125,7 @@ module egid_chain
   );
 
   always_ff @(posedge last_clk) begin
-    held[ENTRIES-1] <= local_word[ENTRIES-1];
+    held_last <= local_word[ENTRIES-1];
   end
 
   // output register at the pins

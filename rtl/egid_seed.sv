@@ -37,6 +37,13 @@ module egid_seed
 
   logic [9:0]      seed_threshold;
   logic            core_row;
+  logic [4:0][4:0] below;
+  // verilator lint_off UNUSEDSIGNAL
+  logic [4:0][4:0] below_previous;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [4:0][4:0] above;
+  logic [4:0][2:1] east_of;
+  logic [4:0][2:1] west_of;
   logic [4:0]      maximum;
   logic [4:0]      maximum_row;
   logic [4:0]      seed_next;
@@ -62,25 +69,36 @@ module egid_seed
   // local maxima
   assign core_row = row_count >= 5'(CORE_COUNT_FIRST) && row_count <= 5'(CORE_COUNT_LAST);
 
-  // window[0] is row c + 1, window[1] row c, window[2] row c - 1
-  always_comb begin
-    for (int p = 0; p < TILE_COLUMNS; p++) begin
-      maximum[p] = core_row && window[1][p + 2] > seed_threshold;
-      for (int dq = -2; dq <= 2; dq++) begin
-        if (!(window[1][p + 2] > window[2][p + 2 + dq])) begin
-          maximum[p] = 1'b0;
-        end
-        if (!(window[1][p + 2] >= window[0][p + 2 + dq])) begin
-          maximum[p] = 1'b0;
-        end
-        if (dq < 0 && !(window[1][p + 2] > window[1][p + 2 + dq])) begin
-          maximum[p] = 1'b0;
-        end
-        if (dq > 0 && !(window[1][p + 2] >= window[1][p + 2 + dq])) begin
-          maximum[p] = 1'b0;
-        end
+  // Each pair of crystals is compared once. The comparisons of row c with row
+  // c + 1 are kept for a cycle and serve row c + 1 against row c, and a pair in
+  // the same row serves both of its columns. Only pairs with a halo column are
+  // compared on their own. window[0] is row c + 1, window[1] row c and
+  // window[2] row c - 1.
+  for (genvar p = 0; p < TILE_COLUMNS; p++) begin : g_column
+    for (genvar k = 0; k < 5; k++) begin : g_pair
+      assign below[p][k] = window[1][p + 2] >= window[0][p + k];
+      if (p + k >= 2 && p + k <= 6) begin : g_kept
+        assign above[p][k] = !below_previous[p + k - 2][4 - k];
+      end else begin : g_halo
+        assign above[p][k] = window[1][p + 2] > window[2][p + k];
       end
     end
+
+    for (genvar d = 1; d <= 2; d++) begin : g_same_row
+      assign east_of[p][d] = window[1][p + 2] >= window[1][p + 2 + d];
+      if (p >= d) begin : g_shared
+        assign west_of[p][d] = !east_of[p - d][d];
+      end else begin : g_halo
+        assign west_of[p][d] = window[1][p + 2] > window[1][p + 2 - d];
+      end
+    end
+
+    assign maximum[p] = core_row && window[1][p + 2] > seed_threshold && above[p] == '1 && below[p] == '1
+                        && east_of[p] == '1 && west_of[p] == '1;
+  end
+
+  always_ff @(posedge clk_core) begin
+    below_previous <= below;
   end
 
   always_ff @(posedge clk_core) begin

@@ -50,7 +50,7 @@ module egid_track_match
 );
 
   localparam int SLOTS = TRACK_SLOTS;
-  localparam int GROUP_SIZE = 4;
+  localparam int GROUP_SIZE = 3;
   localparam int GROUPS = (SLOTS + GROUP_SIZE - 1) / GROUP_SIZE;
   localparam int BANDS = 4;
 

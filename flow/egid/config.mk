@@ -7,6 +7,7 @@ export FLOW_SCRIPTS = $(PROJECT_ROOT)/flow/scripts
 TILE_VIEWS = $(PROJECT_ROOT)/build/egid_tile/views
 
 # synthesis
+# The tile stays a black box, but slang still parses the units that its RTL instantiates.
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
   egid_pkg.sv \
   egid_clock_gate.sv \
@@ -21,6 +22,14 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
   egid_rho.sv \
   egid_status.sv \
   egid_output.sv \
+  egid_window.sv \
+  egid_seed.sv \
+  egid_sums.sv \
+  egid_brem.sv \
+  egid_towers.sv \
+  egid_list.sv \
+  egid_track_match.sv \
+  egid_chain.sv \
   egid_tile.sv \
   egid.sv)
 export SDC_FILE = $(PROJECT_ROOT)/flow/egid/func.sdc
@@ -43,15 +52,16 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/egid_tile_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/egid_tile_ff.lib
 
 # floorplan
-# South strip of 8 rows, the tile row at y 2.88 and a north strip of 16 rows from y 147.42.
+# South strip of 8 rows, the tile row at y 2.88 and a north strip of 16 rows from y 149.85.
 # The tiles sit on the M4 and M5 track grids, so that their pins are on the top's tracks.
-export DIE_AREA = 0 0 599.04 151.74
-export CORE_AREA = 0 0 599.04 151.74
+export DIE_AREA = 0 0 645.12 154.17
+export CORE_AREA = 0 0 645.12 154.17
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
 export TILE_ORIGIN = 2.016 2.88
-export TILE_PITCH = 49.92
+export TILE_PITCH = 53.76
+export MACRO_PLACE_HALO = 1.9 0.7
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 0.7
 export MIN_ROUTING_LAYER = M2

@@ -36,23 +36,22 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # floorplan
-export DIE_AREA = 0 0 45.92 143.64
-export CORE_AREA = 0 0 45.92 143.64
+export DIE_AREA = 0 0 49.76 146.07
+export CORE_AREA = 0 0 49.76 146.07
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/tile_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/tile_pdn.tcl
 
-# M5 strap pairs, symmetric about the middle of the tile so that clk_core lies between two
+# M5 strap pairs, placed from the middle of the tile outwards
 export POWER_STRAP_WIDTH = 0.216
 export POWER_STRAP_SPACING = 0.264
 export POWER_STRAP_PITCH = 5.76
-export POWER_STRAP_OFFSET = 2.448
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 
 # placement
-export PLACE_DENSITY = 0.70
+export PLACE_DENSITY = 0.85
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1

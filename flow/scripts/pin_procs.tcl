@@ -1,7 +1,19 @@
-# Port and track queries shared by the pin scripts
+# Floorplan queries shared by the pin and grid scripts
 # ORFS sources hooks inside a procedure, so the block is shared as a global.
 global pin_block
 set pin_block [ord::get_db_block]
+
+# Centre line of the first M5 strap
+# The strap pairs are symmetric about the middle of the tile, so that clk_core lies
+# between two pairs, and keep at least 1 um from the west and east edges.
+proc power_strap_offset { } {
+  global pin_block
+  set width [ord::dbu_to_microns [[$pin_block getDieArea] dx]]
+  set pitch $::env(POWER_STRAP_PITCH)
+  set strap $::env(POWER_STRAP_WIDTH)
+  set middle_offset [expr { $width / 2 + $pitch / 2 - ($strap + $::env(POWER_STRAP_SPACING)) / 2 }]
+  return [expr { $middle_offset - floor(($middle_offset - $strap / 2 - 1.0) / $pitch) * $pitch }]
+}
 
 # Bits of a port in ascending index order, or the port itself when it is scalar
 proc port_bits { name } {

@@ -1,3 +1,5 @@
+source $::env(FLOW_SCRIPTS)/pin_procs.tcl
+
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -12,7 +14,7 @@ add_pdn_stripe -grid tile -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid tile -layer M5 -width $::env(POWER_STRAP_WIDTH) \
   -spacing $::env(POWER_STRAP_SPACING) -pitch $::env(POWER_STRAP_PITCH) \
-  -offset $::env(POWER_STRAP_OFFSET) -extend_to_boundary
+  -offset [power_strap_offset] -extend_to_boundary
 
 # Vias
 add_pdn_connect -grid tile -layers {M1 M2}

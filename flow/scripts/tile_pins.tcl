@@ -34,9 +34,10 @@ spread_pins $east_pins $side_tracks east M4
 proc clear_of_straps { x } {
   set clearance 0.12
   set pitch $::env(POWER_STRAP_PITCH)
-  set offset $::env(POWER_STRAP_OFFSET)
-  set pair_start [expr { $offset + floor(($x - $offset + $clearance) / $pitch) * $pitch }]
-  set pair_end [expr { $pair_start + 2 * $::env(POWER_STRAP_WIDTH) + $::env(POWER_STRAP_SPACING) }]
+  set width $::env(POWER_STRAP_WIDTH)
+  set first_edge [expr { [power_strap_offset] - $width / 2 }]
+  set pair_start [expr { $first_edge + floor(($x - $first_edge + $clearance) / $pitch) * $pitch }]
+  set pair_end [expr { $pair_start + 2 * $width + $::env(POWER_STRAP_SPACING) }]
   return [expr { $x <= $pair_start - $clearance || $x >= $pair_end + $clearance }]
 }
 

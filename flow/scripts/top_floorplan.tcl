@@ -11,7 +11,7 @@ set pitch $::env(TILE_PITCH)
 set indexed {}
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] getName] == "egid_tile" } {
-    if { ![regexp {\[([0-9]+)\]} [$inst getName] -> index] } {
+    if { ![regexp {\[([0-9]+)\\?\]} [$inst getName] -> index] } {
       utl::error FLW 921 "No tile index in [$inst getName]."
     }
     lappend indexed [list $index $inst]
