@@ -1,5 +1,5 @@
 EGID interface
-=============
+==============
 
 This is what a chip integrator and a verification engineer see of one EGID
 copy (``egid``) and of its hardened tile (``egid_tile``). The functional
@@ -99,26 +99,111 @@ The registers are 32 bits wide at word addresses. Bits not listed read as
 0 and ignore writes. An access to an unlisted address, or a write to a
 read-only register, completes with ``apb_pslverr`` high and has no effect.
 
-======= ================ ====== ============ ============ ===============================================
-Address Name             Access Bits         Reset        Meaning
-======= ================ ====== ============ ============ ===============================================
-0x000   ``ID``           RO     [31:0]       0xE61D01nn   ``nn`` is ``TRACK_SLOTS``
-0x004   ``CTRL``         RW     [0] COMMIT   0            write 1 to commit the staging registers; reads 0
-                                [1] BUSY     0            RO: a transfer is in flight or a commit waits
-0x008   ``SEED``         RW     [9:0]        16           ``SEED_THR``
-                                [23:16]      205          ``SHAPE_K``
-0x00C   ``MATCH``        RW     [3:0]        2            ``MATCH_DETA``
-                                [7:4]        3            ``MATCH_DPHI``
-                                [11:8]       6            ``CONE_DETA``
-                                [15:12]      8            ``CONE_DPHI``
-                                [19:16]      1            ``TRK_QUAL``
-0x010   ``ISO``          RW     [13:0]       80           ``TRK_ISO``
-                                [29:16]      200          ``TOWER_ISO``
-0x020   ``CROSSINGS``    RO     [31:0]       0            accepted crossings
-0x024   ``TRACKS_DROPPED`` RO   [31:0]       0            tracks beyond the slots or outside every window
-0x028   ``REJECTED``     RO     [31:0]       0            starts that were not accepted
-0x02C   ``ROW_ERRORS``   RO     [31:0]       0            missing rows and rows outside a crossing
-======= ================ ====== ============ ============ ===============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - [31:0]
+     - 0xE61D0106
+     - 0xE61D01 followed by ``TRACK_SLOTS``
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - [0] COMMIT
+     - 0
+     - write 1 to commit the staging registers; reads 0
+   * -
+     -
+     -
+     - [1] BUSY
+     - 0
+     - read-only: a transfer is in flight or a commit waits
+   * - 0x008
+     - ``SEED``
+     - RW
+     - [9:0]
+     - 16
+     - ``SEED_THR``
+   * -
+     -
+     -
+     - [23:16]
+     - 205
+     - ``SHAPE_K``
+   * - 0x00C
+     - ``MATCH``
+     - RW
+     - [3:0]
+     - 2
+     - ``MATCH_DETA``
+   * -
+     -
+     -
+     - [7:4]
+     - 3
+     - ``MATCH_DPHI``
+   * -
+     -
+     -
+     - [11:8]
+     - 6
+     - ``CONE_DETA``
+   * -
+     -
+     -
+     - [15:12]
+     - 8
+     - ``CONE_DPHI``
+   * -
+     -
+     -
+     - [19:16]
+     - 1
+     - ``TRK_QUAL``
+   * - 0x010
+     - ``ISO``
+     - RW
+     - [13:0]
+     - 80
+     - ``TRK_ISO``
+   * -
+     -
+     -
+     - [29:16]
+     - 200
+     - ``TOWER_ISO``
+   * - 0x020
+     - ``CROSSINGS``
+     - RO
+     - [31:0]
+     - 0
+     - accepted crossings
+   * - 0x024
+     - ``TRACKS_DROPPED``
+     - RO
+     - [31:0]
+     - 0
+     - tracks beyond the slots or outside every window
+   * - 0x028
+     - ``REJECTED``
+     - RO
+     - [31:0]
+     - 0
+     - starts that were not accepted
+   * - 0x02C
+     - ``ROW_ERRORS``
+     - RO
+     - [31:0]
+     - 0
+     - missing rows and rows outside a crossing
 
 ``SEED``, ``MATCH`` and ``ISO`` read back the staging values. The counters
 read back the latest snapshot from the core.

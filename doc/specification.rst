@@ -284,11 +284,11 @@ port register, then tile input register             row r at r + 2
 window complete for center row c                    c + 5
 local maximum, then seed with claim mask            c + 6, c + 7
 sums, shape test, brem exchange and merge           c + 8 to c + 15
-last core row (c = 21) in the local list            ``LIST_END_CYCLE``
-matching and isolation (rho latched at start)       ``ISO_LATCH_CYCLE`` onward
-tile 0's first chain input word                     ``CHAIN_START_CYCLE``
+last core row (c = 21) in the local list            ``LIST_END_CYCLE`` (36)
+matching and isolation (rho latched at start)       ``ISO_LATCH_CYCLE`` (36) onward
+tile 0's first chain input word                     ``CHAIN_START_CYCLE`` (40)
 tile k's first chain output word                    ``CHAIN_START_CYCLE + 2k + 2``
-first candidate word at the north port              ``CAND_FIRST_CYCLE``
+first candidate word at the north port              ``CAND_FIRST_CYCLE`` (65)
 =================================================== ===========
 
 The bound is 74 cycles. The six words leave in six consecutive cycles.
@@ -383,20 +383,24 @@ no buffer.
 Floorplan
 ---------
 
-The tile is 45.92 by 143.64 um (532 rows of 0.27 um) at a pitch of 49.92 um,
-with 4 um channels. Tile 0 sits 2 um from the copy's west edge and tile 11
-2 um from its east edge, so two abutted copies continue the same pitch. A
-north strip of about 4.3 um and a south strip of about 2.2 um hold the
-top's cells, and the copy is 599.04 by about 152 um (3.95 to 1).
+The tile is 49.76 by 146.61 um (543 rows of 0.27 um) at a pitch of 53.76
+um, which is a multiple of both the M5 and M7 pitches, with 4 um channels.
+Tile 0 sits 2 um from the copy's west edge and tile 11 2 um from its east
+edge, so two abutted copies continue the same pitch. A south strip of 8 rows
+and a north strip of 16 rows hold the top's cells, and the copy is 645.12 by
+154.71 um (4.2 to 1).
+
+The first cut was 45.92 by 143.64 um, sized for 26,000 cells. The first
+synthesis gave 34,845 tile cells at ``TRACK_SLOTS`` = 8 and 30,830 at 6, so
+``TRACK_SLOTS`` is 6, the setting nearest the estimate. Placed at 6 slots,
+the tile's cells and taps cover 4,173 um2. With about 8% growth through the
+clock tree and repair, 62% routed needs about 7,270 um2 of core. We widened
+the tile rather than making it taller, which keeps the copy near 4 to 1.
 
 Tiles route M1 to M5, with power straps and supply pins on M5. West and
 east halo and chain pins are on M4, the north-edge and feed pins on M5. A
 signal's offset on the west edge equals its partner's offset on the east
 edge. The top routes M1 to M7 and carries its power mesh on M8 and M9.
-
-The routed tile holds about 4,000 um2 of cells at 62% of 6,600 um2. After
-the first synthesis the tile is resized so that its routed utilization
-lands at 62%.
 
 Clock tree
 ----------
