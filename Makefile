@@ -27,7 +27,7 @@ run = $(call orfs,$(1)) run RUN_SCRIPT=$(CURDIR)/$(2) RUN_LOG_NAME_STEM=$(3)
 # tile
 tile-synth:
 	$(call orfs,egid_tile) synth
-	grep -A3 "Chip area\|cells$$" $(BUILD)/egid_tile/reports/synth_stat.txt | head -20
+	grep -A5 "=== design hierarchy ===" $(BUILD)/egid_tile/reports/synth_stat.txt | tail -1
 
 tile-floorplan: tile-synth
 	$(call orfs,egid_tile) floorplan
@@ -46,7 +46,7 @@ tile-views: tile-place
 # top
 top-synth: tile-views
 	$(call orfs,egid) synth
-	grep -A3 "Chip area\|cells$$" $(BUILD)/egid/reports/synth_stat.txt | head -20
+	grep -A5 "=== design hierarchy ===" $(BUILD)/egid/reports/synth_stat.txt | tail -1
 
 top-floorplan: top-synth
 	$(call orfs,egid) floorplan
@@ -66,7 +66,8 @@ check-floorplan:
 # The check must fail on a tile whose west_out_xtal[0] has moved to the north edge.
 define move_pin
 read_db $(BUILD)/egid_tile/results/3_place.odb
-place_pin -pin_name {west_out_xtal[0]} -layer M5 -location {10.0 143.64} -pin_size {0.024 0.3} -force_to_die_boundary
+set north [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] yMax]]
+place_pin -pin_name {west_out_xtal[0]} -layer M5 -location [list 10.0 $$north] -pin_size {0.024 0.3} -force_to_die_boundary
 write_db $(BUILD)/egid_tile/check/moved_pin.odb
 endef
 export move_pin

@@ -383,19 +383,20 @@ no buffer.
 Floorplan
 ---------
 
-The tile is 49.76 by 146.61 um (543 rows of 0.27 um) at a pitch of 53.76
+The tile is 49.76 by 150.39 um (557 rows of 0.27 um) at a pitch of 53.76
 um, which is a multiple of both the M5 and M7 pitches, with 4 um channels.
 Tile 0 sits 2 um from the copy's west edge and tile 11 2 um from its east
 edge, so two abutted copies continue the same pitch. A south strip of 8 rows
 and a north strip of 16 rows hold the top's cells, and the copy is 645.12 by
-154.71 um (4.2 to 1).
+158.49 um (4.1 to 1).
 
 The first cut was 45.92 by 143.64 um, sized for 26,000 cells. The first
 synthesis gave 34,845 tile cells at ``TRACK_SLOTS`` = 8 and 30,830 at 6, so
 ``TRACK_SLOTS`` is 6, the setting nearest the estimate. Placed at 6 slots,
-the tile's cells and taps cover 4,173 um2. With about 8% growth through the
-clock tree and repair, 62% routed needs about 7,270 um2 of core. We widened
-the tile rather than making it taller, which keeps the copy near 4 to 1.
+the tile's cells and taps cover up to 4,390 um2. With about 8% growth
+through the clock tree and repair, 62% routed needs about 7,600 um2 of core.
+We widened the tile rather than making it only taller, which keeps the copy
+near 4 to 1.
 
 Tiles route M1 to M5, with power straps and supply pins on M5. West and
 east halo and chain pins are on M4, the north-edge and feed pins on M5. A

@@ -60,3 +60,15 @@ TNS (ps)             -1021          -915           -929
 ==================== ============== ============== ==============
 
 Not run on these databases: hold, clock tree, routing and sign-off.
+
+tile_place_4
+------------
+
+The landing run synthesized the tile from the RTL at a later commit and
+filled 58.8% of the rows at 49.76 by 146.61 um, over the 57.4% bound that
+the floorplan check holds a placed tile to (62% less 8% growth)::
+
+    FAIL utilization 58.8%, target 50.0 to 57.4% before the tree and repair
+
+We made the tile 14 rows taller, 49.76 by 150.39 um, which puts the same
+cells at about 57.3%. The copy is then 645.12 by 158.49 um, 4.1 to 1.

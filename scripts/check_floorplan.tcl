@@ -10,6 +10,14 @@ proc pass { message } {
   puts "pass $message"
 }
 
+# Pass when no failure was added since the count was taken
+proc pass_since { count message } {
+  global failures
+  if { [llength $failures] == $count } {
+    pass $message
+  }
+}
+
 proc um { dbu } {
   return [ord::dbu_to_microns $dbu]
 }
@@ -203,6 +211,7 @@ if { [catch {
     if { abs($west_margin - 2.0) > 0.05 } {
       fail "tile 0 lies $west_margin um from the west edge"
     }
+    set checked [llength $failures]
     set index 0
     set pitch_x [expr { round($::env(TILE_PITCH) * [$block getDbUnitsPerMicron]) }]
     foreach tile $tiles {
@@ -221,7 +230,7 @@ if { [catch {
       }
       incr index
     }
-    pass "tiles checked for orientation, row and pitch"
+    pass_since $checked "tiles in R0, fixed, in one row at the $::env(TILE_PITCH) um pitch"
 
     set channels {}
     set left [$die xMin]
@@ -270,6 +279,7 @@ if { [catch {
   }
 
   # Port sides and layers
+  set checked [llength $failures]
   set ports {}
   foreach bterm [$block getBTerms] {
     if { [$bterm getSigType] in {POWER GROUND} } {
@@ -295,9 +305,10 @@ if { [catch {
       fail "$name on $layer, planned $planned_layer"
     }
   }
-  pass "[dict size $ports] ports checked for edge and layer"
+  pass_since $checked "[dict size $ports] ports on their planned edges and layers"
 
   # Partners at equal offsets
+  set checked [llength $failures]
   set pairs 0
   dict for {name place} $ports {
     foreach {from to} $partner_map {
@@ -313,9 +324,10 @@ if { [catch {
       }
     }
   }
-  pass "$pairs west pins at the offset of their east partners"
+  pass_since $checked "$pairs west pins at the offset of their east partners"
 
   # Positions along the edges
+  set checked [llength $failures]
   set center [expr { ([$die xMin] + [$die xMax]) / 2 }]
   set die_dx [$die dx]
   if { $design == "egid_tile" } {
@@ -331,7 +343,7 @@ if { [catch {
         fail "$name at x [um $x], not at the north-east corner"
       }
     }
-    pass "clock and scan pins at their corners"
+    pass_since $checked "clock and scan pins at their corners"
   } else {
     set spans [lmap tile $tiles { list [[$tile getBBox] xMin] [[$tile getBBox] xMax] }]
     dict for {name place} $ports {
@@ -351,9 +363,10 @@ if { [catch {
         fail "$name at x [um $x], planned from [um [lindex $span 0]] to [um [lindex $span 1]]"
       }
     }
-    pass "feed, candidate, scan and control pins over their tiles or at the center"
+    pass_since $checked "feed, candidate, scan and control pins over their tiles or at the center"
 
     # Halo pins in line with the end tiles' own
+    set checked [llength $failures]
     foreach {side tile} [list west [lindex $tiles 0] east [lindex $tiles end]] {
       dict for {name place} $ports {
         if { ![string match ${side}_* $name] } {
@@ -370,7 +383,7 @@ if { [catch {
         }
       }
     }
-    pass "halo pins in line with the tiles' own"
+    pass_since $checked "halo pins in line with the tiles' own"
   }
 
   # Signal pins within the routing layers

@@ -52,10 +52,10 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/egid_tile_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/egid_tile_ff.lib
 
 # floorplan
-# South strip of 8 rows, the tile row at y 2.88 and a north strip of 16 rows from y 150.39.
+# South strip of 8 rows, the tile row at y 2.88 and a north strip of 16 rows from y 154.17.
 # The tiles sit on the M4 and M5 track grids, so that their pins are on the top's tracks.
-export DIE_AREA = 0 0 645.12 154.71
-export CORE_AREA = 0 0 645.12 154.71
+export DIE_AREA = 0 0 645.12 158.49
+export CORE_AREA = 0 0 645.12 158.49
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl

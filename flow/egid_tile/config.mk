@@ -36,8 +36,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES)
 
 # floorplan
-export DIE_AREA = 0 0 49.76 146.61
-export CORE_AREA = 0 0 49.76 146.61
+export DIE_AREA = 0 0 49.76 150.39
+export CORE_AREA = 0 0 49.76 150.39
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/tile_pins.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/tile_pdn.tcl

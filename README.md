@@ -18,7 +18,7 @@ yet.
 | Tile cells | about 26,000 | 30,095 synthesized at TRACK_SLOTS = 6 | tile_place_3 |
 | Top's own cells | about 15,000 | 3,718 synthesized | top unit synthesis |
 | Tile utilization | 62% routed | 57.4% placed, before tree and repair | tile_place_3 |
-| Outline | about 4:1 | 645.12 by 154.71 um, 4.2:1 (floorplan) | top placement |
+| Outline | about 4:1 | 645.12 by 158.49 um, 4.1:1 (floorplan) | top placement |
 | Channels | at most 8 um | 4 um | top placement |
 | SLVT share | at most 35% | 20.2% of tile cells | tile_place_3 |
 | Latency | at most 74 cycles | 65 cycles by construction (`CAND_FIRST_CYCLE`); bench not passing | none |
