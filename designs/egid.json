@@ -59,7 +59,7 @@
     "data": [
       "tests/cases"
     ],
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "plusargs": [
       "+test=workload",
       "+test=seeds",

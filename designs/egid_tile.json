@@ -47,7 +47,7 @@
     "data": [
       "tests/cases"
     ],
-    "timescale": "1ns/1ps",
+    "timescale": "1ns/1fs",
     "instance": "dut.gen_tile[0].u_tile",
     "plusargs": [
       "+test=workload",

@@ -92,6 +92,30 @@ The settings are stable from the start of a crossing that carries
 comes from the top, with six empty words starting in cycle
 ``CHAIN_START_CYCLE``.
 
+Halo timing
+-----------
+
+Tiles and copies run in lock-step, so each halo group carries the same cycle
+on its input and its output. Cycles count from the crossing's start at the
+copy's south port, for row ``r`` and center row ``c``.
+
+========== ========== ============================================ ==========
+Group      Bits       Content                                      Cycle
+========== ========== ============================================ ==========
+``xtal``   [19:0]     row r, [9:0] the column nearest the edge     r + 3
+``mask``   [3:0]      seed flags of row c                          c + 7
+``sat``    [17:0]     summary of row c                             c + 11
+``sat``    [18]       primary flag of row c                        c + 12
+``sat``    [19]       joined flag of row c                         c + 13
+``tower``  [13:0]     tower t                                      13 + 5t
+========== ========== ============================================ ==========
+
+``tower_out_data`` carries tower t in cycle 13 + 5t too. A local maximum one
+row below a seed always lies more than two columns from it, so the seed
+decision of row c needs only the seeds of row c - 2, and the ``mask`` inputs
+are registered at the port. The claim loop between tiles therefore has two
+cycles, not one.
+
 Registers
 ---------
 

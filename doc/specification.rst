@@ -57,7 +57,9 @@ APB reset alone (``presetn`` low for at least 4 ``pclk`` cycles):
 * the staging and committed settings return to their defaults, and the
   transfer handshake and the status snapshot logic restart;
 * ``apb_pready`` is low while the ``pclk`` logic is in reset, so no access
-  is accepted. An access that is held through the end of reset completes
+  is accepted. The reset passes a two-flop synchronizer and one register
+  level, so ``apb_pready`` falls at the third ``pclk`` edge that samples
+  ``presetn`` low and is low from the fourth. An access that is held through the end of reset completes
   in the first cycle after it, with the reset values;
 * when ``presetn`` ends, the ``pclk`` side sends the default settings to
   the core, which applies them as a normal commit. Traffic in the core
@@ -341,8 +343,8 @@ Group       Bits   Contents
 can be a neighbor across it). The primary flag follows one cycle after the
 summary, and the joined flag (this satellite joins your cluster) one cycle
 after that. ``west_out_X`` faces ``east_in_X`` of the western neighbor, for
-tiles and copies alike. The exact cycles of each group are in
-``doc/interface.rst``.
+tiles and copies alike. The exact cycles of each group are in the section Halo timing of the
+interface document.
 
 Port budgets
 ------------
@@ -393,8 +395,8 @@ and a north strip of 16 rows hold the top's cells, and the copy is 645.12 by
 The first cut was 45.92 by 143.64 um, sized for 26,000 cells. The first
 synthesis gave 34,845 tile cells at ``TRACK_SLOTS`` = 8 and 30,830 at 6, so
 ``TRACK_SLOTS`` is 6, the setting nearest the estimate. Placed at 6 slots,
-the tile's cells and taps cover up to 4,390 um2. With about 8% growth
-through the clock tree and repair, 62% routed needs about 7,600 um2 of core.
+the tile's cells and taps cover up to 4,290 um2. With about 8% growth
+through the clock tree and repair, 62% routed needs about 7,470 um2 of core.
 We widened the tile rather than making it only taller, which keeps the copy
 near 4 to 1.
 

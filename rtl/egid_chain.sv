@@ -1,11 +1,9 @@
-// Chain stage: merge of the incoming candidate stream with the tile's list.
-//
-// The first word of a burst on chain_in is the hand-off, at which we copy
-// the six matched list entries into the held list. In each of the next six
-// cycles the registered input word is compared with every held entry, the
-// better of the word and the head goes to the output register at the pins,
-// and the word is inserted in order, so the held list stays sorted and the
-// stream leaves two cycles after it came in.
+// The first word of a burst on chain_in is the hand-off, at which we copy the
+// six matched list entries into the held list. In each of the next six cycles
+// the registered input word is compared with every held entry, and the better
+// of the word and the head goes to the output register at the pins while the
+// word drops into its place, so the held list stays sorted. A word leaves two
+// cycles after it came in, and an empty word leaves as all zeros.
 module egid_chain
   import egid_pkg::*;
 #(
@@ -59,6 +57,8 @@ module egid_chain
   word_t in_word;
   logic  in_clk;
 
+  // The hand-off is decoded from the input pin, because the held list must load
+  // at the end of the first word's cycle. It fits in the 425 ps input budget.
   assign handoff = chain_in_valid && !in_valid;
 
   egid_clock_gate u_in_gate (

@@ -1,13 +1,10 @@
-// Local candidate list of the tile, one bank per crossing in flight.
-//
-// The list keeps the six best clusters of a crossing in key order (ET
-// descending, then eta and phi ascending) and takes both cluster lanes in
-// one cycle, by comparing each new cluster with every entry and shifting
-// the losers down by one or two places. A crossing opens the next bank at
-// its first cluster, or at list_end when it has none, and keeps it until the
-// chain stage copies the bank at hand-off. Banks are opened and freed in
-// order, so the matching stage reads the bank that list_end closed and the
-// chain stage reads the oldest one.
+// The tile's own candidate list holds the six best clusters of a crossing in
+// key order (ET descending, then eta and phi ascending), and both cluster lanes
+// are inserted in one cycle by comparing each with every entry and moving the
+// losers down one or two places. A crossing takes the next bank at its first
+// cluster, or at list_end when it has none, and keeps it until the chain stage
+// copies it at hand-off. Banks are taken and freed in order, so matching reads
+// the bank that list_end closed and the chain stage reads the oldest one.
 module egid_list
   import egid_pkg::*;
 #(
@@ -116,6 +113,7 @@ module egid_list
 
     assign write = (|cluster_valid || open_list) && write_bank == bank_t'(b);
 
+    // open in reset, since the valid flags reset synchronously
     egid_clock_gate u_gate (
       .clk     (clk),
       .enable  (write || !rst_n),
@@ -162,7 +160,8 @@ module egid_list
   logic   [ENTRIES-1:0] lane1_here;
   logic                 lane0_first;
 
-  // A list that opens in this cycle starts empty, so the read never waits for open_list.
+  // We read fill_bank even when a list opens, because a new list starts empty.
+  // This keeps open_list off the compare paths.
   assign stored = bank[fill_bank];
   assign lane0_first = beats(incoming[0].valid, incoming[0].key, incoming[1].valid, incoming[1].key);
 

@@ -50,6 +50,7 @@ module egid_sums
   assign unclaimed[3] = ~claim[3];
   assign unclaimed[4] = ~claim[4];
 
+  // one crystal of the footprint of the lane's seed
   function automatic logic [9:0] footprint_crystal(input logic [4:0] seeds, input logic [8:0] free,
                                                   input logic [8:0][9:0] row, input int column);
     logic [9:0] value;

@@ -1,12 +1,9 @@
-// Track store, track matching and both isolations of the list entries.
-//
-// Tracks go into the bank of their crossing's parity while the crossing
-// runs. At list_end we copy that bank and latch rho, the tower sums and, on
-// a load crossing, the settings. Three
-// stages follow (window tests of every entry and slot with the band annuli,
-// cone partial sums with the band isolations, then the cone test and the
-// per-entry results), and the results stay put until the chain stage's
-// hand-off.
+// Tracks are written into the bank of their crossing's parity while the
+// crossing runs, and at list_end we copy that bank and latch rho, the tower
+// sums and, on a load crossing, the matching settings. Three stages follow:
+// window tests of every entry against every slot with the band annuli, cone
+// partial sums with the band isolations, then the cone test and the results
+// per entry, which stay put until the chain stage takes them at hand-off.
 module egid_track_match
   import egid_pkg::*;
 #(
@@ -50,11 +47,13 @@ module egid_track_match
 );
 
   localparam int SLOTS = TRACK_SLOTS;
+
+  // Three slots per partial cone sum keep stage 2 inside the cycle at the slow corner.
   localparam int GROUP_SIZE = 3;
   localparam int GROUPS = (SLOTS + GROUP_SIZE - 1) / GROUP_SIZE;
   localparam int BANDS = 4;
 
-  // |delta| <= limit with a single compare: a negative delta is tested as ~delta < limit
+  // |delta| <= limit in one compare, testing a negative delta as ~delta < limit
   function automatic logic in_window(logic [8:0] delta, logic [3:0] limit);
     logic [3:0] magnitude;
     magnitude = delta[8] ? ~delta[3:0] : delta[3:0];
@@ -165,7 +164,7 @@ module egid_track_match
   // latch at list_end
   logic                            latch_clk;
   logic [SUM_BITS-1:0]             rho;
-  logic [BANDS-1:0][SUM_BITS-1:0] own_tower;
+  logic [BANDS-1:0][SUM_BITS-1:0]  own_tower;
   logic [BANDS-1:0][SUM_BITS:0]    side_sum;
 
   egid_clock_gate u_latch_gate (
@@ -179,7 +178,8 @@ module egid_track_match
     rho <= rho_value;
   end
 
-  // The matchers read a copy of the crossing's tracks, which keeps the bank select off their paths.
+  // The matchers read a copy of the crossing's tracks. This keeps the bank
+  // select, with its fanout of several hundred, off the window paths.
   logic [SLOTS-1:0][TRACK_BITS-1:0] track_word;
   logic [SLOTS-1:0]                 track_valid;
 
@@ -304,6 +304,7 @@ module egid_track_match
   for (genvar t = 0; t < BANDS; t++) begin : g_band
     logic [SUM_BITS+3:0] difference;
 
+    // Comparing the annulus with 8 rho plus the limit also covers the clamped case.
     assign difference = (SUM_BITS+4)'(annulus[t]) - {1'b0, rho, 3'b000};
 
     always_ff @(posedge stage2_clk) begin

@@ -70,5 +70,18 @@ the floorplan check holds a placed tile to (62% less 8% growth)::
 
     FAIL utilization 58.8%, target 50.0 to 57.4% before the tree and repair
 
-We made the tile 14 rows taller, 49.76 by 150.39 um, which puts the same
-cells at about 57.3%. The copy is then 645.12 by 158.49 um, 4.1 to 1.
+We made the tile 14 rows taller, 49.76 by 150.39 um. The copy is then
+645.12 by 158.49 um, 4.1 to 1. Placed again from a clean checkout, the tile
+fills 57.3% of its rows and its worst slack is -74.0 ps, still on the brem
+halo input path::
+
+    worst slack max -74.0
+    tns max -799.0
+         -74.0  u_brem/west_wins[0]$_DFF_P_/D
+         -71.9  u_brem/east_send_primary$_SDFF_PN0_/D
+    Rows 57.3% full (4287.8 um2 of cells and taps in 7479.5 um2 of rows)
+
+The fix that remains is to allow two cycles between the ``sat`` summary and
+the primary flag, so that the neighbor's summary is registered at the port.
+The claim map can move a stage earlier to pay for it, which keeps the list
+complete in cycle 36.

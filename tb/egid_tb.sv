@@ -1,4 +1,4 @@
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 // Self-checking testbench of one EGID copy. We load a case from
 // tests/cases/<test>/, drive its rows, tracks, APB operations and resets, and
@@ -16,7 +16,7 @@ module egid_tb;
   localparam int WATCHDOG_CYCLES = 2000;
   localparam int KNOWN_FROM_CYCLE = 10;
   localparam int CORE_RESET_SETTLE = 5;
-  localparam int APB_RESET_SETTLE = 3;
+  localparam int APB_RESET_SETTLE = 4;
   localparam real PCLK_PERIOD = 10.0;
   localparam longint PCLK_PERIOD_HALF_PS = 20000;
   localparam real SAMPLE_AHEAD = 0.001;

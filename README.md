@@ -6,28 +6,28 @@ copy covers 20 eta by 60 phi crystals with twelve identical hardened tiles
 (`egid_tile`, five phi columns each) in one row and the top-level control
 (`egid`: APB registers, crossing timing, track distribution, rho and the
 candidate output). Six copies abut in phi on the trigger die. The design is
-not signed off: it is placed at both levels, and its testbench does not pass
-yet.
+not signed off: its testbench passes bit-exact against the reference model,
+and both levels are placed, but no level has a clock tree or routing yet.
 
 <img src="runs/egid_tile_place.png" alt="placed tile" width="80" align="right">
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | tile placed WNS -83.4 ps, TNS -929 ps | tile_place_3 |
-| Tile placed WNS for this stage | no worse than -47 ps | -83.4 ps (open: brem halo input path) | tile_place_3 |
-| Tile cells | about 26,000 | 30,095 synthesized at TRACK_SLOTS = 6 | tile_place_3 |
-| Top's own cells | about 15,000 | 3,718 synthesized | top unit synthesis |
-| Tile utilization | 62% routed | 57.4% placed, before tree and repair | tile_place_3 |
+| Clock | 943 ps at SS, 0.63 V, 100 C, 5% OCV | tile placed WNS -74.0 ps | tile_place_4 |
+| Tile placed WNS for this stage | no worse than -47 ps | -74.0 ps (open: brem halo input path) | tile_place_4 |
+| Tile cells | about 26,000 | 30,913 synthesized at TRACK_SLOTS = 6 | tile_place_4 |
+| Top's own cells | about 15,000 | 6,157 synthesized, besides the 12 tiles | top_place_1 |
+| Tile utilization | 62% routed | 57.3% placed, before tree and repair | tile_place_4 |
 | Outline | about 4:1 | 645.12 by 158.49 um, 4.1:1 (floorplan) | top placement |
 | Channels | at most 8 um | 4 um | top placement |
-| SLVT share | at most 35% | 20.2% of tile cells | tile_place_3 |
-| Latency | at most 74 cycles | 65 cycles by construction (`CAND_FIRST_CYCLE`); bench not passing | none |
-| Crossing interval | 26 cycles | not measured (bench not passing) | none |
+| SLVT share | at most 35% | 20.0% of placed tile cells | tile_place_4 |
+| Latency | at most 74 cycles | 65 cycles, every crossing of every run | bench, all twelve runs |
+| Crossing interval | 26 cycles | 26 cycles over 110 crossings | bench `workload` |
 | Clock insertion, skew, port window | 595 ps, 100 ps, 60 ps | not built yet | none |
 | Static IR drop | 3% (2.2% top, 0.8% tile) | not run yet | none |
 
-Figures come from commit of this README's last change and the runs named in
-`runs/README.rst`.
+Each figure names its run in the run table in `runs/`, and comes from the
+commit that last changed this table.
 
 ## What is closed and what is open
 
@@ -38,11 +38,9 @@ tile and the top on the designed floorplan.
 
 Open, each listed in `signoff/pending`:
 
-- The testbench fails from the second crossing on in most runs. The first
-  crossing of every run is bit-exact. The miss is traced to the chain stage's
-  hand-off register in simulation and is being fixed.
-- Placed tile slack is -83.4 ps against the -47 ps goal. Every failing path
+- Placed tile slack is -74.0 ps against the -47 ps goal. Every failing path
   goes from a `sat` halo input through the brem primary decision.
+- Mutants and coverage have not been judged yet.
 - No clock tree, routing, GDS, views for sign-off, or sign-off run yet.
 
 ## Layout of the repository
