@@ -40,7 +40,10 @@ Open, each listed in `signoff/pending`:
 
 - Placed tile slack is -74.0 ps against the -47 ps goal. Every failing path
   goes from a `sat` halo input through the brem primary decision.
-- Mutants and coverage have not been judged yet.
+- Mutants: 20 of 30 caught over all modules (the bar is 85%) and 80% of
+  those in control logic (bar 70%). The survivors are listed in
+  `signoff/pending` and need better tests. Coverage has not been judged yet,
+  and mutants have been drawn at the copy's level only.
 - No clock tree, routing, GDS, views for sign-off, or sign-off run yet.
 
 ## Layout of the repository
