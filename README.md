@@ -18,7 +18,7 @@ and both levels are placed, but no level has a clock tree or routing yet.
 | Tile cells | about 26,000 | 30,913 synthesized at TRACK_SLOTS = 6 | tile_place_4 |
 | Top's own cells | about 15,000 | 6,157 synthesized, besides the 12 tiles | top_place_1 |
 | Tile utilization | 62% routed | 57.3% placed, before tree and repair | tile_place_4 |
-| Outline | about 4:1 | 645.12 by 158.49 um, 4.1:1 (floorplan) | top placement |
+| Outline | about 4:1 | 645.12 by 158.49 um, 4.1:1 | floorplan setting (top placed at 154.17 um in top_place_1) |
 | Channels | at most 8 um | 4 um | top placement |
 | SLVT share | at most 35% | 20.0% of placed tile cells | tile_place_4 |
 | Latency | at most 74 cycles | 65 cycles, every crossing of every run | bench, all twelve runs |
