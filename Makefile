@@ -131,8 +131,8 @@ images: top-eco
 	convert $(BUILD)/egid_tile/reports/6_final.png -colors 64 PNG8:runs/egid_tile_route.png
 	convert $(BUILD)/egid/reports/6_final.png -colors 64 PNG8:runs/egid_route.png
 
-# Closing ECO on the routed top, in a folder of its own: the trunk's wires at the
-# default rule, then the layout streamed out with the tiles.
+# Closing ECO on the routed top, in a folder of its own: slew and hold repair on the
+# routed database, then the layout streamed out with the tiles.
 TOP_ECO = $(BUILD)/egid/eco
 top_eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/egid/config.mk \
@@ -143,10 +143,11 @@ top_eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 top-eco: top-final
 	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/6_final.gds: $(BUILD)/egid/results/6_final.gds flow/scripts/top_eco.tcl
+$(TOP_ECO)/6_final.gds: $(BUILD)/egid/results/6_final.gds flow/scripts/top_eco.tcl flow/scripts/hold_fix.tcl
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)
-	cp $(BUILD)/egid/results/6_final.odb $(BUILD)/egid/results/6_final.sdc $(TOP_ECO)/
+	cp $(BUILD)/egid/results/6_final.odb $(BUILD)/egid/results/6_final.sdc \
+	  $(BUILD)/egid/results/6_final.spef $(TOP_ECO)/
 	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco
 	$(top_eco_orfs) do-gds-merged
 	cp $(TOP_ECO)/6_1_merged.gds $(TOP_ECO)/6_final.gds

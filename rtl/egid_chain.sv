@@ -167,8 +167,19 @@ module egid_chain
     end
   end
 
+`ifndef SYNTHESIS
+  // A simulation starts from any state, so the checks hold from the first reset on.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // A reset can cut a burst short, because the top enters reset a cycle before the tiles.
-  at_most_six_words: assert property (@(posedge clk) disable iff (!rst_n)
+  at_most_six_words: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(in_valid && chain_in_valid) || burst_words < 3'd6);
+`endif
 
 endmodule

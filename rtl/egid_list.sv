@@ -254,16 +254,27 @@ module egid_list
     end
   end
 
-  bank_free: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // A simulation starts from any state, so the checks hold from the first reset on.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  bank_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !open_list || !held[write_bank] || (handoff && handoff_bank == write_bank));
 
-  handoff_of_closed_list: assert property (@(posedge clk) disable iff (!rst_n)
+  handoff_of_closed_list: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !handoff || (held[handoff_bank] && closed[handoff_bank]));
 
-  no_cluster_at_list_end: assert property (@(posedge clk) disable iff (!rst_n)
+  no_cluster_at_list_end: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(list_end && |cluster_valid));
 
-  list_start_between_crossings: assert property (@(posedge clk) disable iff (!rst_n)
+  list_start_between_crossings: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !list_start || armed || list_end);
+`endif
 
 endmodule

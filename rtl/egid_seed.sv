@@ -188,6 +188,17 @@ module egid_seed
     end
   end
 
-  assert property (@(posedge clk_core) disable iff (!rst_core_n) (maximum_row & recent_claim) == '0);
+`ifndef SYNTHESIS
+  // A simulation starts from any state, so the checks hold from the first reset on.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || !checks_on) (maximum_row & recent_claim) == '0);
+`endif
 
 endmodule

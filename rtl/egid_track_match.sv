@@ -367,16 +367,27 @@ module egid_track_match
     end
   end
 
-  results_free: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // A simulation starts from any state, so the checks hold from the first reset on.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  results_free: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !stage3_go || !results_held || handoff);
 
-  results_ready_at_handoff: assert property (@(posedge clk) disable iff (!rst_n)
+  results_ready_at_handoff: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !handoff || results_held);
 
-  track_bank_stable: assert property (@(posedge clk) disable iff (!rst_n)
+  track_bank_stable: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !(list_end && (trk_write || trk_clear) && trk_bank == read_bank));
 
-  track_slot_in_range: assert property (@(posedge clk) disable iff (!rst_n)
+  track_slot_in_range: assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     !trk_write || trk_slot < SLOT_BITS'(SLOTS));
+`endif
 
 endmodule

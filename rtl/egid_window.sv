@@ -133,8 +133,19 @@ module egid_window
     window <= {window[5:0], incoming_row};
   end
 
+`ifndef SYNTHESIS
+  // A simulation starts from any state, so the checks hold from the first reset on.
+  logic checks_on;
+  initial checks_on = 1'b0;
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // starts are at least 26 cycles apart
-  assert property (@(posedge clk_core) disable iff (!rst_core_n)
+  assert property (@(posedge clk_core) disable iff (!rst_core_n || !checks_on)
                    !xtal_start || row_count == '0 || row_count == 5'(ROW_COUNT_LAST));
+`endif
 
 endmodule

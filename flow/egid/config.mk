@@ -101,6 +101,11 @@ export CLOCK_BALANCE_DERATE = 1.05
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export SETUP_SLACK_MARGIN = 10
+# Slew and capacitance are repaired with a fifth in hand, as at the tile: the routed
+# strip nets came out slower than their global routes (run top_route_2: 57 pins over
+# the 320 ps limit at SS).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export HOLD_SLACK_MARGIN = 15
 export HOLD_BUFFER_PERCENT = 60
 

@@ -161,16 +161,35 @@ proc pad_net { net count } {
   for { set i 0 } { $i < $count } { incr i } {
     # All loads move behind the new buffer, which the net then drives alone; the
     # tool appends a number to the name that it is given.
+    # Each pin is looked up by its own name: a list of names given to get_pins at once
+    # loses every name with an escaped bracket, and run top_route_2 left those loads
+    # (u_rho/tower[5], the u_config registers, the status clock gates) on the
+    # unpadded net.
     set loads {}
     foreach iterm [$net getITerms] {
       if { [$iterm isInputSignal] } {
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set pin [get_pins -quiet $name]
+        if { $pin == "" } {
+          utl::error FLW 954 "No pin $name on clock net [$net getName]."
+        }
+        lappend loads $pin
       }
     }
     set buffer "clk_pad_${::balance_pads}_"
-    insert_buffer -net [$net getName] -load_pins [get_pins $loads] -buffer_cell $::balance_pad_cell \
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $::balance_pad_cell \
       -buffer_name $buffer -net_name ${buffer}net -location $location
     incr ::balance_pads
+    # The net now drives the new buffer alone.
+    set left 0
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        incr left
+      }
+    }
+    if { $left != 1 } {
+      utl::error FLW 955 "Clock net [$net getName] drives $left loads after padding, not the pad alone."
+    }
   }
 }
 

@@ -195,7 +195,7 @@ foreach inst $scan_flops {
       continue
     }
   }
-  if { [regexp {^(.*_sync)/stage[0-9]+} [$inst getName] -> group] } {
+  if { [regexp {^(.*_sync)/(?:stage[0-9]+|q)\$} [$inst getName] -> group] } {
     dict lappend sync_groups $group $inst
   }
 }

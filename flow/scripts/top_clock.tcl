@@ -163,16 +163,18 @@ foreach {side tile_range} {w {0 1 2 3 4 5} e {6 7 8 9 10 11}} {
   }
 }
 
-# The trunk's nets at double width and spacing on M6 and M7. On the global routes
-# of run top_grt_3 they zigzagged through the crowded north strip on M4 to M6
-# before dropping onto M6 over the tiles, and the tile pins arrived 130 to 190 ps
-# later than estimated; at double width they arrived 50 ps apart (run top_grt_4).
+# The trunk's nets at double spacing on M6 and M7. On the global routes of run
+# top_grt_3 they zigzagged through the crowded north strip on M4 to M6 before
+# dropping onto M6 over the tiles, and the tile pins arrived 130 to 190 ps later
+# than estimated; with a rule of their own they arrived 50 ps apart (run top_grt_4).
 # Doubled on every layer, the trunk held up detailed routing with rectangle and
 # spacing violations on M2 to M5 (run top_route_1: 263 left after 10 passes), so
-# the lower layers keep the default rule.
+# the lower layers keep the default rule. The width stays at the minimum: the
+# deck forbids an M6 or M7 wire whose width is an even multiple of the minimum
+# (M6.W.3, M7.W.3), and the double width of run top_route_2 left 615 markers.
 create_ndr -name egid_trunk \
   -spacing {M2 *1 M3 *1 M4 *1 M5 *1 M6 *2 M7 *2} \
-  -width {M2 *1 M3 *1 M4 *1 M5 *1 M6 *2 M7 *2}
+  -width {M2 *1 M3 *1 M4 *1 M5 *1 M6 *1 M7 *1}
 foreach net [$block getNets] {
   if { [string match clk_trunk_*_net [$net getName]] } {
     $net setNonDefaultRule [$block findNonDefaultRule egid_trunk]

@@ -30,17 +30,22 @@ set die_top [ord::dbu_to_microns [[$block getDieArea] yMax]]
 
 # Strip rails, strip straps and the M8 and M9 mesh
 # pdngen places the centre line of the first strap at the offset.
-# One M8 pair lies over each strip and nine more cross the tiles. The M9 straps follow the
-# assumed bumps at the tile pitch: VDD over the middle of each tile, VSS over each channel.
-set south_middle [expr { $south_top / 2 }]
-set north_middle [expr { ($north_bottom + $die_top) / 2 }]
-set m8_pitch [expr { ($north_middle - $south_middle) / 10 }]
+# Eleven M8 pairs from the south strip to the north strip cross the tiles. The M9 straps
+# follow the assumed bumps at the tile pitch: VDD over the middle of each tile, VSS over
+# each channel.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.216 -spacing 0.264 -pitch 6.24 -offset 1.0
-add_pdn_stripe -grid top -layer M8 -width 0.8 -spacing 0.5 -pitch $m8_pitch \
-  -offset [expr { $south_middle - 0.65 }]
+# M8 carries the current sideways from the bump columns (every second tile for each
+# rail) to the straps between them: at 0.8 um it left 4.29% of drop over tile 11 (run
+# top_route_2). At 1.6 um its resistance halves; straps with edges over 1 um long
+# keep 1 um apart (M8.S.8).
+# The first pair starts 0.1 um above the die's south edge and the last ends 0.1 um
+# below its north edge, since a pair (4.2 um) is taller than the south strip.
+set m8_offset 0.9
+set m8_pitch [expr { ($die_top - 0.1 - 0.8 - 2.6 - $m8_offset) / 10 }]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $m8_pitch -offset $m8_offset
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing [expr { $tile_pitch / 2 - 1.6 }] \
   -pitch $tile_pitch -offset $tile_middle -starts_with POWER -extend_to_boundary
 
