@@ -369,10 +369,18 @@ module egid_track_match
 
 `ifndef SYNTHESIS
   // A simulation starts from any state, so the checks hold from the first reset on.
+  // The reset reaches the tiles through registers that start from any value too, so
+  // one low cycle may be a random start of this tile alone; by the second in a row
+  // every tile and the top are in reset together.
+  logic reset_before;
   logic checks_on;
-  initial checks_on = 1'b0;
+  initial begin
+    reset_before = 1'b0;
+    checks_on = 1'b0;
+  end
   always @(posedge clk) begin
-    if (!rst_n) begin
+    reset_before <= !rst_n;
+    if (!rst_n && reset_before) begin
       checks_on <= 1'b1;
     end
   end
