@@ -50,8 +50,9 @@ the beam.
 Power
 -----
 
-The copy's grid ends in M8 and M9 straps: a VDD strap over the middle of
-each tile and a VSS strap over each channel. Its static IR-drop share is
+The copy's grid ends in M8 and M9 straps: eleven M8 pairs of 1.6 um
+straps across the copy, and on M9 a VDD strap over the middle of each tile
+and a VSS strap over each channel. Its static IR-drop share is
 2.2% of the supply, measured from feed points on the M9 straps where the
 die's bumps are assumed: columns at the tile pitch (53.76 um) in x, VDD over
 the middle of tiles 0, 2, 4, 6, 8 and 10 and VSS over the channel east of

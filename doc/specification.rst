@@ -441,7 +441,8 @@ own tree, about 250 ps. The top's own registers are balanced to the tiles'
 registers using the latency of the tile's Liberty (the middle of its
 minimum and maximum clock tree path on ``clk_core`` at SS). The trunk's
 buffers stand in fixed rows of the north strip, and its nets are drawn at
-double width and spacing; beside each tile pin a tap feeds the strip
+double spacing on M6 and M7 (the deck forbids a width of twice the minimum
+there); beside each tile pin a tap feeds the strip
 registers above that tile and another, in the south strip, those below it.
 Each clock net below these taps is delayed until its registers arrive with
 the tiles' registers, once on the estimated clock wires and again on the

@@ -34,6 +34,8 @@ top_grt_3                 top     global rt   -15.8        n/a       n/a       n
 top_grt_4                 top     global rt   -106.1       n/a       n/a       n/a    n/a      n/a   n/a         trunk at double width: tile pins 50 ps apart
 top_route_1               top     detail rt   -10.1 (grt)  n/a       +11.0     0      263      n/a   n/a         trunk double width on all layers; stopped
 top_route_2               top     sign-off    -72.4        -266.5    -14.8     0      615      n/a   11,050 own  trunk double width on M6/M7; routed to GDS
+top_route_3               top     sign-off    -89.9        -540.1    -12.4     0      519      n/a   n/a         clock pads on every load, M8 1.6 um
+top_eco_2                 top     ECO         n/a          n/a       n/a       n/a    ~2,000   n/a   n/a         slew and hold ECO; router stopped
 ========================= ======= =========== ============ ========= ========= ====== ======== ===== =========== ===============================
 
 Cells are placed standard cells without taps. Utilization counts cells and

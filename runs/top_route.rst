@@ -204,3 +204,76 @@ the sign-off figures above are those of top_route_2. The recorded sign-off
 run (--record) on top_route_2 repeated the misses above and left 65
 register proofs of the rho unit undecided in the rtl check, which the run
 before had decided; it shared the machine with this ECO.
+
+top_eco_1 was not continued. The next run changes the flow instead.
+
+top_route_3
+-----------
+
+Flow of commit 45401b7, from synthesis (the top's netlist is unchanged; the
+tile RTL's assertion guard lies outside synthesis). Four changes, each from
+a line of top_route_2's logs or sign-off:
+
+- The clock balance handed lists of pin names to ``get_pins`` at once, which
+  dropped every name with an escaped bracket (384 ``STA-0363 pin not found``
+  warnings in the tree step, 283 after global routing): those loads stayed
+  on the unpadded net, u_rho/tower[5] among them. Each pin is now looked up
+  by its own name, and the script stops if a padded net keeps any other load.
+- The synchronizers' second stages are named ``q``, so the stitch saw
+  one-stage groups and could leave a first stage for a tile's scan_in. They
+  are now found as two-stage groups (``Found 8 synchronizers``).
+- The trunk keeps double spacing on M6 and M7 at the minimum width.
+- M8 straps of 1.6 um with 1 um spacing in place of 0.8 and 0.5; slew and
+  capacitance margin of 20%.
+
+The tree step inserted 178 balance buffers (111, 52, 11 and 2 in the four
+passes); the tile pins lie from 214.1 to 239.1 ps. Global routing took
+9 minutes to clear overflow in the middle of the north strip, and the
+incremental routes after repair left congestion there; the estimate then
+read setup -314.2 ps and hold -60.9 ps. On the global routes the north taps
+3 to 5 have registers up to 624 ps against targets near 466 ps: they sit
+behind clock gates in the crowded middle, and the balance only adds delay.
+Detailed routing took 1 h 39 min, from 11,544 violations after the first
+pass to 0.
+
+``signoff run signoff/egid.toml -D layout=build/egid/results`` (not
+recorded; output in build/signoff/egid_r3)::
+
+    setup/func/SS   -89.9 ps, u_rho/rho_value[7] to gen_tile[0].u_tile/rho_value[7]; 16 of 7665 endpoints
+    hold/func/FF    -12.4 ps, u_status/u_crossings/gen_segment[2].value[3] to u_config/gen_segment[2].segment[3] D; 19 endpoints
+    clocks slew/TT  75.0 ps at u_config/gen_segment[0].segment[23] CLK, 15 of 1766 pins over 60 ps
+    port_skew/SS    73.7 ps (limit 47.15), a u_status/u_row_errors register
+    slew/func/SS    65 pins over 320 ps, worst place2886/A 641 ps
+    port_buffers    116 halo input ports without a buffer (planned)
+    ir              VDD 3.38% (was 4.29%), VSS passes
+    equiv, rtl      96 tile scan_in pins differ (stitched; the RTL ties them to 0)
+    rtl registers   65 of 1770 proofs undecided, with three other runs on the machine
+
+crossings and gatesim now pass, with nothing under their pending rows; lvs,
+mutants, coverage, bench, power, sdc and routing pass. The deck leaves 519
+markers of M6.W.2 (M6 at most 640 nm tall), all on the rows of the M8
+straps and 6.24 um apart along the strips: the stacked vias from the M5
+straps to M8 land on M6 with the M8 strap's full width (1.6 um). The 547
+M6.W.2 markers of top_route_2 lie on its M8 straps' rows too (y 0.46, 1.76,
+164.86, 166.16 um and between), so they came from the same via stacks and
+not from the trunk, as its record said; its 68 M6.W.3 and M7.W.3 markers
+were the trunk's and are gone.
+
+Flat timing of the copy (sign-off netlists and parasitics of tile_eco_3
+and this run): clk_core skew 139.2 ps at SS (288.6 in top_route_2; limit
+100 ps), every tile's mean within 13.4 ps of the copy's (34.2 before),
+insertion 513.9 ps, halo port window 34.4 ps; pclk skew 157.5 ps. Setup is
+-314.0 ps at SS on the settings broadcast, u_config/applied[20] to tile 1's
+match_deta register: the tile Liberty's setup values are scalar, so the
+top's own timing does not see how the tile's input hold buffer slows down
+behind a long broadcast wire. Hold passes at SS (+25.6 ps).
+
+top_eco_2
+---------
+
+``make top-eco`` with the new closing ECO (top_eco.tcl: repair_design and
+the hold fix on the routed database, only touched nets routed again): 12
+buffers on 35 slew nets, 92 hold buffers on 36 pins, 190 nets to route.
+Detailed routing in the crowded middle of the north strip stood at about
+2,000 violations in its second pass after 25 minutes and was stopped, so
+the figures above are those of top_route_3 before any ECO.

@@ -7,12 +7,12 @@ copy covers 20 eta by 60 phi crystals with twelve identical hardened tiles
 (`egid`: APB registers, crossing timing, track distribution, rho and the
 candidate output). Six copies abut in phi on the trigger die. The tile is
 signed off (`signoff run signoff/egid_tile.toml`: SIGNOFF PASS, run
-tile_eco_3). The copy is routed to GDS (run top_route_2) but not signed off
+tile_eco_3). The copy is routed to GDS (run top_route_3) but not signed off
 (see below).
 
 <img src="runs/egid_tile_route.png" alt="routed tile" width="60" align="right">
 
-![routed copy, run top_route_2](runs/egid_route.png)
+![routed copy, run top_route_3](runs/egid_route.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -28,12 +28,12 @@ tile_eco_3). The copy is routed to GDS (run top_route_2) but not signed off
 | Tile power | none | 4.05 mW at the workload | tile_eco_3 |
 | Latency | at most 74 cycles | 66 cycles, every crossing of every run | bench, all twelve runs |
 | Crossing interval | 26 cycles | 26 cycles over 110 crossings | bench `workload` |
-| Mutants, tile and copy | 85% all, 70% control | 90% and 90% (tile); 90% and 95% (copy) | tile_eco_3, top_route_2 |
+| Mutants, tile and copy | 85% all, 70% control | 90% and 90% (tile); 90% and 95% (copy) | tile_eco_3, top_route_2; both pass again on top_route_3 |
 | Coverage, tile and copy | 90% lines and branches | 100% and 99.4% (tile); 100% and 99.6% (copy) | tile_eco_3, top_route_2 |
-| Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 498.2 ps, 288.6 ps (the earliest, a strip register that the balance left unpadded; tile 1's mean 34.2 ps before the copy's), 49.3 ps at SS | top_route_2 |
-| Clock, copy | 943 ps | setup -72.4 ps at SS, hold -14.8 ps at FF (sign-off); flat: setup -145.2 ps | top_route_2 |
+| Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 513.9 ps, 139.2 ps (every tile's mean within 13.4 ps of the copy's), 34.4 ps at SS | top_route_3 |
+| Clock, copy | 943 ps | setup -89.9 ps at SS, hold -12.4 ps at FF (sign-off); flat: setup -314.0 ps on the settings broadcast | top_route_3 |
 | Copy power | none | 53.6 mW, 48.6 mW of it in the tiles | top_route_2 |
-| Static IR drop, top | 2.2% of the 3% | 4.29% VDD, 2.56% VSS from the assumed bumps | top_route_2 |
+| Static IR drop, top | 2.2% of the 3% | 3.38% VDD, VSS within the limit, from the assumed bumps | top_route_3 |
 
 Each figure names its run in the run table in `runs/`. The tile figures
 come from `signoff run signoff/egid_tile.toml` on the tile that the flow
@@ -53,40 +53,51 @@ levels), the constraints by mode, and the tile from RTL to GDS: its own
 sign-off run passes every check (run tile_eco_3).
 
 Open, each listed in `signoff/pending` where it is a check's item. The top
-is routed (run top_route_2: 0 violations after detailed routing, GDS with
-the twelve tiles merged) and its sign-off run reads:
+is routed (run top_route_3: 0 violations after detailed routing, GDS with
+the twelve tiles merged). Its sign-off run (not recorded; the recorded
+figures in `runs/signoff.csv` are still those of top_route_2) reads:
 
-- Setup -72.4 ps at SS on 7 endpoints (core reset synchronizer to the status
-  counters' clock-gate enables) and hold -14.8 ps at FF on 8 scan-in
-  endpoints.
-- Clock: the planned trunk is built by script (`flow/scripts/top_clock.tcl`:
-  fixed buffers in the north strip to the twelve tile pins, a register tap
-  beside each tile pin in both strips) and every clock net below the taps is
-  delayed until its registers arrive with the tiles' registers
-  (`clock_balance.tcl`, again on the global routes in `top_post_grt.tcl`).
-  The gated branches of the settings and status registers in the crowded
-  middle of the north strip still arrive late, and 10 of their clock pins
-  see 91.6 ps of slew at TT (limit 60 ps).
-- Slew over 320 ps on 57 pins of long strip nets; the 116 halo input ports
+- Setup -89.9 ps at SS on 16 endpoints (the rho broadcast into tiles 0 to 2
+  at the west end) and hold -12.4 ps at FF on 19 endpoints (status counters
+  into the settings segment registers in the middle of the north strip).
+- Clock: the planned trunk is built by script (`flow/scripts/top_clock.tcl`)
+  and every clock net below the taps is delayed until its registers arrive
+  with the tiles' registers (`clock_balance.tcl`, again on the global routes
+  in `top_post_grt.tcl`). Since top_route_3 the balance pads every load of a
+  net (it used to drop loads whose names hold brackets). The gated branches
+  in the crowded middle of the north strip still arrive up to 160 ps late on
+  the global routes, 15 of their clock pins see 75.0 ps of slew at TT (limit
+  60 ps), and one port register lies 73.7 ps from the port registers' mean
+  (limit 47.15 ps).
+- Slew over 320 ps on 65 pins of long strip nets; the 116 halo input ports
   join the end tiles' pins without a buffer of their own, as the copy-edge
   budget plans.
-- The scan stitch put the core reset synchronizer's first stage ahead of a
-  tile's scan input (crossings).
-- The top's gate-level runs stop at time 0 on tile assertions that are not
-  guarded until the first reset (the tiles run as RTL there).
-- Static IR drop 4.29% VDD and 2.56% VSS from the assumed bump array (2.2%
-  allowed): the M8/M9 mesh is not sized for it.
-- DRC: 615 markers of the M6/M7 width rules on the double-width trunk. The
-  closing ECO (`make top-eco`) routes the trunk again at the default rule;
-  it was stopped at 815 router violations after two passes, so the copy's
-  figures are those of top_route_2.
-- The recorded sign-off run left 65 register proofs of the rho unit
-  undecided (the run before on the same layout decided them).
-- Own checks on the routed copy: the floorplan figures, the scan shift
-  through all nine chains and the two-copy run pass; flat timing misses
-  (setup -145.2 ps on the settings broadcast, hold -14.8 ps), and so do the
-  clock skew (288.6 ps) and the four-state run on the netlists (scan_out
-  unknown after reset).
+- Static IR drop 3.38% on VDD from the assumed bump array (2.2% allowed),
+  with M8 straps of 1.6 um; VSS passes.
+- DRC: 519 markers of M6.W.2 (M6 at most 640 nm tall) at the grid's stacked
+  vias from M5 to M8, whose M6 landing takes the M8 strap's full width. The
+  trunk's width markers are gone; the M6.W.2 markers of top_route_2 were
+  these via stacks too, not the trunk.
+- The sign-off run left 65 register proofs of the rho unit undecided while
+  three other runs shared the machine (a run on top_route_2 alone decided
+  them).
+- The closing ECO (`make top-eco`, repair of slew and hold on the routed
+  database) was stopped in detailed routing at about 2,000 violations in the
+  crowded north strip (run top_eco_2), so the copy's figures are those of
+  top_route_3 before any ECO, and `make signoff-top` (which signs off the
+  ECO's layout) has not run on this flow.
+- Own checks: flat timing misses setup by 314.0 ps on the settings broadcast
+  (u_config/applied to the tiles' settings registers: the tile Liberty's
+  setup values are scalar, so the top's own timing does not see the tile's
+  input hold buffer slow down behind the long broadcast wire), and the clock
+  skew over every register is 139.2 ps (limit 100 ps). On top_route_2 the
+  floorplan figures, the scan shift through all nine chains and the
+  two-copy run passed, and the four-state run on the netlists saw scan_out
+  unknown after reset; they have not run on top_route_3.
+- The crossings and gate-level checks now pass: the stitch keeps each
+  synchronizer's stages together, and the tile assertions start after two
+  reset cycles in a row (the gate-level runs had stopped on them from a
+  random start).
 - `make signoff` from a clean checkout has not been run end to end; this
   session built the stages one at a time.
 
