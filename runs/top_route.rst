@@ -236,8 +236,10 @@ behind clock gates in the crowded middle, and the balance only adds delay.
 Detailed routing took 1 h 39 min, from 11,544 violations after the first
 pass to 0.
 
-``signoff run signoff/egid.toml -D layout=build/egid/results`` (not
-recorded; output in build/signoff/egid_r3)::
+``signoff run signoff/egid.toml -D layout=build/egid/results`` (a first run
+beside other runs, then again with ``--record``, SIGNOFF OPEN: every miss on
+the pending list; the first run still read the tile's previous sign-off,
+from before the assertion guard, and failed levels)::
 
     setup/func/SS   -89.9 ps, u_rho/rho_value[7] to gen_tile[0].u_tile/rho_value[7]; 16 of 7665 endpoints
     hold/func/FF    -12.4 ps, u_status/u_crossings/gen_segment[2].value[3] to u_config/gen_segment[2].segment[3] D; 19 endpoints

@@ -32,7 +32,7 @@ tile_eco_3). The copy is routed to GDS (run top_route_3) but not signed off
 | Coverage, tile and copy | 90% lines and branches | 100% and 99.4% (tile); 100% and 99.6% (copy) | tile_eco_3, top_route_2 |
 | Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 513.9 ps, 139.2 ps (every tile's mean within 13.4 ps of the copy's), 34.4 ps at SS | top_route_3 |
 | Clock, copy | 943 ps | setup -89.9 ps at SS, hold -12.4 ps at FF (sign-off); flat: setup -314.0 ps on the settings broadcast | top_route_3 |
-| Copy power | none | 53.6 mW, 48.6 mW of it in the tiles | top_route_2 |
+| Copy power | none | 53.6 mW at the workload | top_route_3 |
 | Static IR drop, top | 2.2% of the 3% | 3.38% VDD, VSS within the limit, from the assumed bumps | top_route_3 |
 
 Each figure names its run in the run table in `runs/`. The tile figures
@@ -54,8 +54,9 @@ sign-off run passes every check (run tile_eco_3).
 
 Open, each listed in `signoff/pending` where it is a check's item. The top
 is routed (run top_route_3: 0 violations after detailed routing, GDS with
-the twelve tiles merged). Its sign-off run (not recorded; the recorded
-figures in `runs/signoff.csv` are still those of top_route_2) reads:
+the twelve tiles merged). Its recorded sign-off run (`--record`, figures in
+`runs/signoff.csv`) ends SIGNOFF OPEN: every miss is on the pending list.
+It reads:
 
 - Setup -89.9 ps at SS on 16 endpoints (the rho broadcast into tiles 0 to 2
   at the west end) and hold -12.4 ps at FF on 19 endpoints (status counters
