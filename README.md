@@ -28,8 +28,8 @@ tile_eco_3). The copy is routed to GDS (run top_route_3) but not signed off
 | Tile power | none | 4.05 mW at the workload | tile_eco_3 |
 | Latency | at most 74 cycles | 66 cycles, every crossing of every run | bench, all twelve runs |
 | Crossing interval | 26 cycles | 26 cycles over 110 crossings | bench `workload` |
-| Mutants, tile and copy | 85% all, 70% control | 90% and 90% (tile); 90% and 95% (copy) | tile_eco_3, top_route_2; both pass again on top_route_3 |
-| Coverage, tile and copy | 90% lines and branches | 100% and 99.4% (tile); 100% and 99.6% (copy) | tile_eco_3, top_route_2 |
+| Mutants, tile and copy | 85% all, 70% control | 90% and 90% (tile); 90% and 95% (copy) | tile_eco_3, top_route_3 |
+| Coverage, tile and copy | 90% lines and branches | 100% and 99.4% (tile); 100% and 99.6% (copy) | tile_eco_3, top_route_3 |
 | Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 513.9 ps, 139.2 ps (every tile's mean within 13.4 ps of the copy's), 34.4 ps at SS | top_route_3 |
 | Clock, copy | 943 ps | setup -89.9 ps at SS, hold -12.4 ps at FF (sign-off); flat: setup -314.0 ps on the settings broadcast | top_route_3 |
 | Copy power | none | 53.6 mW at the workload | top_route_3 |
