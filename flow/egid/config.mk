@@ -92,7 +92,9 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock.tcl
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CLOCK_TRUNK_CELL = BUFx12f_ASAP7_75t_L
 export CLOCK_WIRE_LAYER = M6
-export CLOCK_PAD_CELL = BUFx2_ASAP7_75t_L
+# A pad that drives a branch's loads drove up to 23 fF, and BUFx2 left 75 ps of
+# clock slew there at TT (run top_route_3, limit 60 ps).
+export CLOCK_PAD_CELL = BUFx4_ASAP7_75t_L
 # A north register tap with more registers than this starts on its half's net.
 export CLOCK_EARLY_TAP_SINKS = 200
 export CLOCK_BALANCE_LIB = $(TILE_VIEWS)/egid_tile_ss.lib
@@ -111,8 +113,13 @@ export HOLD_BUFFER_PERCENT = 60
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_grt.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_post_grt.tcl
 export HOLD_FIX_CELL = BUFx2_ASAP7_75t_R
+# Hold slack fell by up to 27 ps from the global routes to the routed copy (run
+# top_route_3: -12.4 ps at FF on status counters into the settings registers), so
+# the hold fixes after global routing keep 30 ps in hand.
+export HOLD_FIX_MARGIN = 30
 export HOLD_FIX_STEP = 12
 
 # finishing

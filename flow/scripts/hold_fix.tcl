@@ -4,6 +4,9 @@
 # the delay on the first load pin along the path that still has the setup slack
 # for it, which is usually the pin where the short branch leaves the long one.
 set margin $::env(HOLD_SLACK_MARGIN)
+if { [info exists ::env(HOLD_FIX_MARGIN)] } {
+  set margin $::env(HOLD_FIX_MARGIN)
+}
 set cell $::env(HOLD_FIX_CELL)
 set fast_delay $::env(HOLD_FIX_STEP)
 set slow_ratio 3.0

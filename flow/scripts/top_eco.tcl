@@ -25,6 +25,9 @@ remove_fillers
 global_route -start_incremental
 repair_design
 set ::env(HOLD_FIX_MIN_SLACK) 3
+# The routed copy is timed on its extracted parasitics, so the ECO keeps the flow's
+# hold margin and not the wider one of the global routes.
+unset -nocomplain ::env(HOLD_FIX_MARGIN)
 source $::env(FLOW_SCRIPTS)/hold_fix.tcl
 global_connect
 detailed_placement

@@ -12,6 +12,29 @@ if { ![info exists ::balance_pads] } {
 }
 set ::balance_insertion [tile_insertion $::env(CLOCK_BALANCE_LIB) $::env(CLOCK_BALANCE_DERATE)]
 estimate_parasitics -global_routing
+
+# The tree builder's rules come off its nets, the balance pads' nets among them
+# (which took the rule of the net they were put on). Incremental routing stopped on
+# such a pad net with GRT-0183 (heap underflow) in run top_route_4. The trunk keeps
+# its own rule.
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule != "NULL" && [string match CTS_NDR_* [$rule getName]] } {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Slew and capacitance repair on the global routes
+# The flow's own repair after global routing is skipped (SKIP_INCREMENTAL_REPAIR),
+# since its incremental routes stop on any overflow: run top_route_4 stopped there
+# (GRT-0116) at two gcells of one track in the north strip, which detailed routing
+# resolves. The same repair runs here with the overflow allowed.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+
 report_register_taps
 foreach pass {2 3} {
   global_route -start_incremental

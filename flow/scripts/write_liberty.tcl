@@ -26,3 +26,20 @@ set_clock_latency -source 0 [all_clocks]
 file mkdir $::env(WORK_HOME)/views
 write_timing_model -library_name $::env(DESIGN_NAME)_$corner \
   $::env(WORK_HOME)/views/$::env(DESIGN_NAME)_$corner.lib
+
+# Input slew limit
+# The setup and hold values of the view are scalars, taken at the drive of the SDC's
+# BUFx4, and the input buffers inside the level slow down as the slew at the pin
+# grows. A limit of half the kit's 320 ps makes the parent buffer its long nets to
+# these pins (run top_route_3 brought the rho broadcast to tile 0 at 1.2 ns).
+set view $::env(WORK_HOME)/views/$::env(DESIGN_NAME)_$corner.lib
+set file [open $view]
+set text [read $file]
+close $file
+set count [regsub {\n(\s*)time_unit\s*:[^\n]*\n} $text "&\\1default_max_transition : 160.0;\n" text]
+if { $count != 1 } {
+  utl::error FLW 963 "No time_unit line in $view."
+}
+set file [open $view w]
+puts -nonewline $file $text
+close $file
