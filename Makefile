@@ -123,11 +123,16 @@ top-route: top-grt
 top-final: top-route
 	$(call orfs,egid) finish
 
+# The copy is signed off on the routed layout. The closing ECO (make top-eco) stays
+# a stage of its own: on top_route_4 its reroutes in the crowded north strip lost
+# 240 ps of setup on the settings broadcast (run top_eco_3).
+TOP_LAYOUT = $(BUILD)/egid/results
+
 # Pictures of the routed levels for runs/, in 64 colors to keep them small
 .PHONY: images
-images: top-eco
+images: top-final tile-eco
 	$(call run,egid_tile,flow/scripts/save_layout_image.tcl,6_image) IMAGE_WIDTH=240 RESULTS_DIR=$(ECO)
-	$(call run,egid,flow/scripts/save_layout_image.tcl,6_image) IMAGE_WIDTH=900 RESULTS_DIR=$(TOP_ECO)
+	$(call run,egid,flow/scripts/save_layout_image.tcl,6_image) IMAGE_WIDTH=900 RESULTS_DIR=$(TOP_LAYOUT)
 	convert $(BUILD)/egid_tile/reports/6_final.png -colors 64 PNG8:runs/egid_tile_route.png
 	convert $(BUILD)/egid/reports/6_final.png -colors 64 PNG8:runs/egid_route.png
 
@@ -152,10 +157,10 @@ $(TOP_ECO)/6_final.gds: $(BUILD)/egid/results/6_final.gds flow/scripts/top_eco.t
 	$(top_eco_orfs) do-gds-merged
 	cp $(TOP_ECO)/6_1_merged.gds $(TOP_ECO)/6_final.gds
 
-# the copy's hand-off views, from the closing ECO's layout
+# the copy's hand-off views, from the signed-off layout
 .PHONY: top-views
-top-views: top-eco
-	$(call write_views,6_final,egid,$(top_view_sdc) RESULTS_DIR=$(TOP_ECO))
+top-views: top-final
+	$(call write_views,6_final,egid,$(top_view_sdc) RESULTS_DIR=$(TOP_LAYOUT))
 
 # floorplan and scan checks
 check-floorplan:
@@ -210,9 +215,9 @@ ci-floorplan: tile-place
 
 # scan shift through every chain of the routed netlists
 .PHONY: scan-shift scan-shift-fail
-scan-shift: top-eco
+scan-shift: top-final tile-eco
 	scripts/scan_shift.sh egid_tile $(ECO)/6_final.v
-	scripts/scan_shift.sh egid $(TOP_ECO)/6_final.v $(ECO)/6_final.v
+	scripts/scan_shift.sh egid $(TOP_LAYOUT)/6_final.v $(ECO)/6_final.v
 
 # The shift must fail on a tile netlist whose first scan flop has SE tied low.
 scan-shift-fail:
@@ -245,7 +250,7 @@ $(addprefix flat-timing-,$(FLAT_RUNS)): flat-timing-%:
 	exit $$status
 
 floorplan-figures:
-	TILE_DB=$(ECO)/6_final.odb TOP_DB=$(TOP_ECO)/6_final.odb \
+	TILE_DB=$(ECO)/6_final.odb TOP_DB=$(TOP_LAYOUT)/6_final.odb \
 	  openroad -no_init -no_splash -threads $(NUM_CORES) -exit scripts/floorplan_figures.tcl
 
 # Two abutted copies on the copy's views
@@ -261,7 +266,7 @@ two-copy: top-views
 four-state:
 	FOUR_STATE_OUT=$(BUILD)/four_state/rtl scripts/four_state.sh rtl
 	FOUR_STATE_OUT=$(BUILD)/four_state/netlist scripts/four_state.sh netlist \
-	  $(TOP_ECO)/6_final.v $(ECO)/6_final.v
+	  $(TOP_LAYOUT)/6_final.v $(ECO)/6_final.v
 
 # Full sign-off from a clean checkout: both levels to GDS, the command on each level,
 # then the project's own checks. Every step runs even when an earlier one fails, and
@@ -271,9 +276,9 @@ signoff-tile: tile-views
 	signoff run signoff/egid_tile.toml -D layout=build/egid_tile/eco --out $(BUILD)/signoff/egid_tile
 
 signoff-top: top-views signoff-tile
-	signoff run signoff/egid.toml -D layout=build/egid/eco --out $(BUILD)/signoff/egid
+	signoff run signoff/egid.toml --out $(BUILD)/signoff/egid
 
-signoff: top-eco
+signoff: top-final tile-eco
 	status=0; \
 	for goal in signoff-tile signoff-top flat-timing floorplan-figures scan-shift four-state two-copy; do \
 	  $(MAKE) --no-print-directory $$goal || status=1; \

@@ -51,15 +51,15 @@ Power
 -----
 
 The copy's grid ends in M8 and M9 straps: twenty-one M8 pairs of 1.6 um
-straps across the copy, and on M9 a group of four 2 um VDD straps over the
-middle of each tile and a group of four VSS straps over each channel. Each
-group is 11 um wide. Its static IR-drop share is 2.2% of the supply,
-measured from feed points on the M9 straps where the die's bumps are
-assumed: columns at the tile pitch (53.76 um) in x, VDD over the middle of
-tiles 0, 2, 4, 6, 8 and 10 and VSS over the channel east of each of them,
-and rows 50 um apart in y (at 26, 76 and 126 um). Each bump is taken to land
-on a pad at least 12 um across that joins the four straps of its group over
-at least 9.6 um of their length. The pattern repeats every two tiles, and
+straps across the copy, and on M9 two 2 um VDD straps over the middle of
+each tile (4.5 um left and 1.5 um right of it) and two VSS straps over
+each channel, placed the same way. Its static IR-drop share is 2.2% of the
+supply, measured from feed points on the M9 straps where the die's bumps
+are assumed: columns at the tile pitch (53.76 um) in x, VDD over the middle
+of tiles 0, 2, 4, 6, 8 and 10 and VSS over the channel east of each of
+them, and rows 50 um apart in y (at 26, 76 and 126 um). Each bump is taken
+to land on a pad at least 12 um across that joins the two straps of its
+rail under it over at least 9.6 um of their length. The pattern repeats every two tiles, and
 the copy width is twelve tile pitches, so every copy on the die sees the
 same bump pattern. A die with another bump array or smaller pads
 must repeat the copy's IR analysis with its own feed points.

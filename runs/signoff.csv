@@ -1,19 +1,19 @@
 name,figure,value
 egid,bench_crossing_interval_cycles,26
 egid,bench_latency_cycles,66
-egid,cell_area_um2,1634.33
+egid,cell_area_um2,1693.88
 egid,core_area_um2,107813
 egid,die_area_um2,108303
 egid,excepted_endpoints,808
 egid,exceptions,14
-egid,hold_slack_ns,-0.01238
+egid,hold_slack_ns,-0.05125
 egid,max_delays_ns,0.943
 egid,period_ns,0.943
-egid,power_mw,53.6023
-egid,setup_slack_ns,-0.089895
+egid,power_mw,53.8408
+egid,setup_slack_ns,-0.031415
 egid,synth_cells,6020
 egid,timed_endpoints,15746
-egid,wire_length_um,224248
+egid,wire_length_um,212526
 egid_tile,bench_crossing_interval_cycles,26
 egid_tile,bench_latency_cycles,66
 egid_tile,cell_area_um2,4857.4

@@ -279,3 +279,68 @@ buffers on 35 slew nets, 92 hold buffers on 36 pins, 190 nets to route.
 Detailed routing in the crowded middle of the north strip stood at about
 2,000 violations in its second pass after 25 minutes and was stopped, so
 the figures above are those of top_route_3 before any ECO.
+
+top_route_4
+-----------
+
+Flow of commit f23fd16, from synthesis (the top's netlist is unchanged).
+Each change comes from a line of top_route_3's sign-off or flat timing:
+
+- The tile's Liberty views now carry ``default_max_transition : 160.0``. In
+  top_route_3 the rho and settings broadcasts reached the tile pins with up
+  to 1.2 ns of slew, which the views did not limit. The top's own timing
+  missed only by 89.9 ps there, since the views' setup values are scalars,
+  but flat timing saw the tile's input hold buffer take 855 ps behind such a
+  wire (u_config/applied[20] to tile 1, -314.0 ps). Repair after global
+  routing now buffered 111 nets (204 buffers).
+- Grid: 21 M8 pairs in place of 11, via stacks from M5 to M8 of at most
+  eight rows, so that their M6 landing is 600 nm tall (M6.W.2 allows 640),
+  and two 2 um M9 straps for each rail under each bump. The script asked for
+  four straps 3 um apart. pdngen left out the second and fourth without a
+  message, and the script now asks for the two that it builds (the grid
+  shapes were compared and are identical). The IR check feeds each bump at
+  three points on each of the two straps under its pad, taken as 12 um
+  across (specification and integration notes).
+- Balance pads are BUFx4 in place of BUFx2. A BUFx2 that drove a branch's
+  loads gave 107 ps of slew at SS on the settings registers.
+- The hold fix after global routing keeps 30 ps in hand (15 before).
+- The flow's own repair after global routing stops on any overflow
+  (GRT-0116 at two gcells of one track, first attempt). It is skipped, and
+  top_post_grt.tcl runs repair_design with the overflow allowed. The second
+  attempt then stopped with GRT-0183 (heap underflow) on a balance pad's
+  net, which had taken the tree builder's non-default rule. The tree's
+  rules now come off before the incremental routes.
+
+The tree step inserted 158 balance buffers, the global-route passes 11
+more. On the global routes setup read -8.0 ps and hold -94.6 ps after 368
+hold buffers. Detailed routing took 34 minutes to 0 violations (1 h 39 min
+for top_route_3), and the whole flow about an hour.
+
+``signoff run signoff/egid.toml -D layout=build/egid/results`` (with
+``--record``; the run failed only because the drc and ir rows of the
+pending list no longer matched, so nothing was recorded)::
+
+    setup/func/SS   -31.4 ps, u_reset/core_rst_n to a u_status/u_row_errors clock gate's ENA; 6 of 7665 endpoints
+    hold/func/FF    -51.3 ps, u_status/u_rejected/event_q to a u_status/u_tracks_dropped SI; 36 endpoints
+    hold/func/SS    -2.9 ps on 2 endpoints
+    clocks slew/TT  96.2 ps at u_config/status[24] CLK, 8 of 1766 pins over 60 ps
+    port_skew       passes
+    slew/func/SS    23 pins over 320 ps, worst u_config/committed[18]/SI 367.5 ps
+    drc             0 markers (was 519 of M6.W.2)
+    ir              VDD 1.06%, VSS 0.85% (limit 2.2%), from a run of the ir check alone
+    rtl registers   65 of 1770 proofs undecided, with no other run on the machine
+    equiv, rtl      96 tile scan_in pins differ (stitched; the RTL ties them to 0)
+
+The rho broadcast meets setup. The hold misses come from corner skew: the
+balance pads are cells, whose delay falls more from SS to FF than that of
+the long gated branches in the middle of the north strip, so registers on
+padded branches run up to 124 ps ahead of the gated ones at FF. The
+clock gate inputs of the status counters sit behind a BUFx4 pad and two
+BUFx8 tree buffers driving up to 53 fF, with up to 195 ps of slew at SS.
+
+Flat timing of the copy (sign-off netlists and parasitics of tile_eco_3 and
+this run): setup -31.4 ps at SS (the same clock gate path; the settings
+broadcast now meets it), hold -51.3 ps at FF; clk_core skew 110.4 ps at SS
+and 91.3 ps at FF (limit 100 ps), insertion 523.9 ps, halo port window
+33.3 ps, every tile's mean within 14.4 ps of the copy's; pclk skew 107.1 ps
+at SS and 65.4 ps at FF.

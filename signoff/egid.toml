@@ -102,47 +102,47 @@ reason = "the snapshot segments stay still from the acknowledge until the next r
 # Bumps of the trigger die, as the architecture assumes them: columns at the tile pitch
 # with the rails alternating, so that the pattern repeats every two tiles, and rows 50 um
 # apart. Each VDD bump lies over an even tile's middle, each VSS bump over the channel
-# east of that tile. A bump's pad, taken as 12 um across, lands on the four M9 straps
-# of its rail under it (at -4.5, -1.5, 1.5 and 4.5 um from the bump's centre), and
+# east of that tile. A bump's pad, taken as 12 um across, lands on the two M9 straps
+# of its rail under it (4.5 um left of the bump's centre and 1.5 um right of it), and
 # each strap is fed at three points 4 um apart under the pad.
 [power]
 sources.VDD = [
-  ["M9", 22.396, 22.0], ["M9", 22.396, 26.0], ["M9", 22.396, 30.0], ["M9", 25.396, 22.0], ["M9", 25.396, 26.0], ["M9", 25.396, 30.0], ["M9", 28.396, 22.0], ["M9", 28.396, 26.0], ["M9", 28.396, 30.0], ["M9", 31.396, 22.0], ["M9", 31.396, 26.0], ["M9", 31.396, 30.0],
-  ["M9", 22.396, 72.0], ["M9", 22.396, 76.0], ["M9", 22.396, 80.0], ["M9", 25.396, 72.0], ["M9", 25.396, 76.0], ["M9", 25.396, 80.0], ["M9", 28.396, 72.0], ["M9", 28.396, 76.0], ["M9", 28.396, 80.0], ["M9", 31.396, 72.0], ["M9", 31.396, 76.0], ["M9", 31.396, 80.0],
-  ["M9", 22.396, 122.0], ["M9", 22.396, 126.0], ["M9", 22.396, 130.0], ["M9", 25.396, 122.0], ["M9", 25.396, 126.0], ["M9", 25.396, 130.0], ["M9", 28.396, 122.0], ["M9", 28.396, 126.0], ["M9", 28.396, 130.0], ["M9", 31.396, 122.0], ["M9", 31.396, 126.0], ["M9", 31.396, 130.0],
-  ["M9", 129.916, 22.0], ["M9", 129.916, 26.0], ["M9", 129.916, 30.0], ["M9", 132.916, 22.0], ["M9", 132.916, 26.0], ["M9", 132.916, 30.0], ["M9", 135.916, 22.0], ["M9", 135.916, 26.0], ["M9", 135.916, 30.0], ["M9", 138.916, 22.0], ["M9", 138.916, 26.0], ["M9", 138.916, 30.0],
-  ["M9", 129.916, 72.0], ["M9", 129.916, 76.0], ["M9", 129.916, 80.0], ["M9", 132.916, 72.0], ["M9", 132.916, 76.0], ["M9", 132.916, 80.0], ["M9", 135.916, 72.0], ["M9", 135.916, 76.0], ["M9", 135.916, 80.0], ["M9", 138.916, 72.0], ["M9", 138.916, 76.0], ["M9", 138.916, 80.0],
-  ["M9", 129.916, 122.0], ["M9", 129.916, 126.0], ["M9", 129.916, 130.0], ["M9", 132.916, 122.0], ["M9", 132.916, 126.0], ["M9", 132.916, 130.0], ["M9", 135.916, 122.0], ["M9", 135.916, 126.0], ["M9", 135.916, 130.0], ["M9", 138.916, 122.0], ["M9", 138.916, 126.0], ["M9", 138.916, 130.0],
-  ["M9", 237.436, 22.0], ["M9", 237.436, 26.0], ["M9", 237.436, 30.0], ["M9", 240.436, 22.0], ["M9", 240.436, 26.0], ["M9", 240.436, 30.0], ["M9", 243.436, 22.0], ["M9", 243.436, 26.0], ["M9", 243.436, 30.0], ["M9", 246.436, 22.0], ["M9", 246.436, 26.0], ["M9", 246.436, 30.0],
-  ["M9", 237.436, 72.0], ["M9", 237.436, 76.0], ["M9", 237.436, 80.0], ["M9", 240.436, 72.0], ["M9", 240.436, 76.0], ["M9", 240.436, 80.0], ["M9", 243.436, 72.0], ["M9", 243.436, 76.0], ["M9", 243.436, 80.0], ["M9", 246.436, 72.0], ["M9", 246.436, 76.0], ["M9", 246.436, 80.0],
-  ["M9", 237.436, 122.0], ["M9", 237.436, 126.0], ["M9", 237.436, 130.0], ["M9", 240.436, 122.0], ["M9", 240.436, 126.0], ["M9", 240.436, 130.0], ["M9", 243.436, 122.0], ["M9", 243.436, 126.0], ["M9", 243.436, 130.0], ["M9", 246.436, 122.0], ["M9", 246.436, 126.0], ["M9", 246.436, 130.0],
-  ["M9", 344.956, 22.0], ["M9", 344.956, 26.0], ["M9", 344.956, 30.0], ["M9", 347.956, 22.0], ["M9", 347.956, 26.0], ["M9", 347.956, 30.0], ["M9", 350.956, 22.0], ["M9", 350.956, 26.0], ["M9", 350.956, 30.0], ["M9", 353.956, 22.0], ["M9", 353.956, 26.0], ["M9", 353.956, 30.0],
-  ["M9", 344.956, 72.0], ["M9", 344.956, 76.0], ["M9", 344.956, 80.0], ["M9", 347.956, 72.0], ["M9", 347.956, 76.0], ["M9", 347.956, 80.0], ["M9", 350.956, 72.0], ["M9", 350.956, 76.0], ["M9", 350.956, 80.0], ["M9", 353.956, 72.0], ["M9", 353.956, 76.0], ["M9", 353.956, 80.0],
-  ["M9", 344.956, 122.0], ["M9", 344.956, 126.0], ["M9", 344.956, 130.0], ["M9", 347.956, 122.0], ["M9", 347.956, 126.0], ["M9", 347.956, 130.0], ["M9", 350.956, 122.0], ["M9", 350.956, 126.0], ["M9", 350.956, 130.0], ["M9", 353.956, 122.0], ["M9", 353.956, 126.0], ["M9", 353.956, 130.0],
-  ["M9", 452.476, 22.0], ["M9", 452.476, 26.0], ["M9", 452.476, 30.0], ["M9", 455.476, 22.0], ["M9", 455.476, 26.0], ["M9", 455.476, 30.0], ["M9", 458.476, 22.0], ["M9", 458.476, 26.0], ["M9", 458.476, 30.0], ["M9", 461.476, 22.0], ["M9", 461.476, 26.0], ["M9", 461.476, 30.0],
-  ["M9", 452.476, 72.0], ["M9", 452.476, 76.0], ["M9", 452.476, 80.0], ["M9", 455.476, 72.0], ["M9", 455.476, 76.0], ["M9", 455.476, 80.0], ["M9", 458.476, 72.0], ["M9", 458.476, 76.0], ["M9", 458.476, 80.0], ["M9", 461.476, 72.0], ["M9", 461.476, 76.0], ["M9", 461.476, 80.0],
-  ["M9", 452.476, 122.0], ["M9", 452.476, 126.0], ["M9", 452.476, 130.0], ["M9", 455.476, 122.0], ["M9", 455.476, 126.0], ["M9", 455.476, 130.0], ["M9", 458.476, 122.0], ["M9", 458.476, 126.0], ["M9", 458.476, 130.0], ["M9", 461.476, 122.0], ["M9", 461.476, 126.0], ["M9", 461.476, 130.0],
-  ["M9", 559.996, 22.0], ["M9", 559.996, 26.0], ["M9", 559.996, 30.0], ["M9", 562.996, 22.0], ["M9", 562.996, 26.0], ["M9", 562.996, 30.0], ["M9", 565.996, 22.0], ["M9", 565.996, 26.0], ["M9", 565.996, 30.0], ["M9", 568.996, 22.0], ["M9", 568.996, 26.0], ["M9", 568.996, 30.0],
-  ["M9", 559.996, 72.0], ["M9", 559.996, 76.0], ["M9", 559.996, 80.0], ["M9", 562.996, 72.0], ["M9", 562.996, 76.0], ["M9", 562.996, 80.0], ["M9", 565.996, 72.0], ["M9", 565.996, 76.0], ["M9", 565.996, 80.0], ["M9", 568.996, 72.0], ["M9", 568.996, 76.0], ["M9", 568.996, 80.0],
-  ["M9", 559.996, 122.0], ["M9", 559.996, 126.0], ["M9", 559.996, 130.0], ["M9", 562.996, 122.0], ["M9", 562.996, 126.0], ["M9", 562.996, 130.0], ["M9", 565.996, 122.0], ["M9", 565.996, 126.0], ["M9", 565.996, 130.0], ["M9", 568.996, 122.0], ["M9", 568.996, 126.0], ["M9", 568.996, 130.0],
+  ["M9", 22.396, 22.0], ["M9", 22.396, 26.0], ["M9", 22.396, 30.0], ["M9", 28.396, 22.0], ["M9", 28.396, 26.0], ["M9", 28.396, 30.0],
+  ["M9", 22.396, 72.0], ["M9", 22.396, 76.0], ["M9", 22.396, 80.0], ["M9", 28.396, 72.0], ["M9", 28.396, 76.0], ["M9", 28.396, 80.0],
+  ["M9", 22.396, 122.0], ["M9", 22.396, 126.0], ["M9", 22.396, 130.0], ["M9", 28.396, 122.0], ["M9", 28.396, 126.0], ["M9", 28.396, 130.0],
+  ["M9", 129.916, 22.0], ["M9", 129.916, 26.0], ["M9", 129.916, 30.0], ["M9", 135.916, 22.0], ["M9", 135.916, 26.0], ["M9", 135.916, 30.0],
+  ["M9", 129.916, 72.0], ["M9", 129.916, 76.0], ["M9", 129.916, 80.0], ["M9", 135.916, 72.0], ["M9", 135.916, 76.0], ["M9", 135.916, 80.0],
+  ["M9", 129.916, 122.0], ["M9", 129.916, 126.0], ["M9", 129.916, 130.0], ["M9", 135.916, 122.0], ["M9", 135.916, 126.0], ["M9", 135.916, 130.0],
+  ["M9", 237.436, 22.0], ["M9", 237.436, 26.0], ["M9", 237.436, 30.0], ["M9", 243.436, 22.0], ["M9", 243.436, 26.0], ["M9", 243.436, 30.0],
+  ["M9", 237.436, 72.0], ["M9", 237.436, 76.0], ["M9", 237.436, 80.0], ["M9", 243.436, 72.0], ["M9", 243.436, 76.0], ["M9", 243.436, 80.0],
+  ["M9", 237.436, 122.0], ["M9", 237.436, 126.0], ["M9", 237.436, 130.0], ["M9", 243.436, 122.0], ["M9", 243.436, 126.0], ["M9", 243.436, 130.0],
+  ["M9", 344.956, 22.0], ["M9", 344.956, 26.0], ["M9", 344.956, 30.0], ["M9", 350.956, 22.0], ["M9", 350.956, 26.0], ["M9", 350.956, 30.0],
+  ["M9", 344.956, 72.0], ["M9", 344.956, 76.0], ["M9", 344.956, 80.0], ["M9", 350.956, 72.0], ["M9", 350.956, 76.0], ["M9", 350.956, 80.0],
+  ["M9", 344.956, 122.0], ["M9", 344.956, 126.0], ["M9", 344.956, 130.0], ["M9", 350.956, 122.0], ["M9", 350.956, 126.0], ["M9", 350.956, 130.0],
+  ["M9", 452.476, 22.0], ["M9", 452.476, 26.0], ["M9", 452.476, 30.0], ["M9", 458.476, 22.0], ["M9", 458.476, 26.0], ["M9", 458.476, 30.0],
+  ["M9", 452.476, 72.0], ["M9", 452.476, 76.0], ["M9", 452.476, 80.0], ["M9", 458.476, 72.0], ["M9", 458.476, 76.0], ["M9", 458.476, 80.0],
+  ["M9", 452.476, 122.0], ["M9", 452.476, 126.0], ["M9", 452.476, 130.0], ["M9", 458.476, 122.0], ["M9", 458.476, 126.0], ["M9", 458.476, 130.0],
+  ["M9", 559.996, 22.0], ["M9", 559.996, 26.0], ["M9", 559.996, 30.0], ["M9", 565.996, 22.0], ["M9", 565.996, 26.0], ["M9", 565.996, 30.0],
+  ["M9", 559.996, 72.0], ["M9", 559.996, 76.0], ["M9", 559.996, 80.0], ["M9", 565.996, 72.0], ["M9", 565.996, 76.0], ["M9", 565.996, 80.0],
+  ["M9", 559.996, 122.0], ["M9", 559.996, 126.0], ["M9", 559.996, 130.0], ["M9", 565.996, 122.0], ["M9", 565.996, 126.0], ["M9", 565.996, 130.0],
 ]
 sources.VSS = [
-  ["M9", 49.276, 22.0], ["M9", 49.276, 26.0], ["M9", 49.276, 30.0], ["M9", 52.276, 22.0], ["M9", 52.276, 26.0], ["M9", 52.276, 30.0], ["M9", 55.276, 22.0], ["M9", 55.276, 26.0], ["M9", 55.276, 30.0], ["M9", 58.276, 22.0], ["M9", 58.276, 26.0], ["M9", 58.276, 30.0],
-  ["M9", 49.276, 72.0], ["M9", 49.276, 76.0], ["M9", 49.276, 80.0], ["M9", 52.276, 72.0], ["M9", 52.276, 76.0], ["M9", 52.276, 80.0], ["M9", 55.276, 72.0], ["M9", 55.276, 76.0], ["M9", 55.276, 80.0], ["M9", 58.276, 72.0], ["M9", 58.276, 76.0], ["M9", 58.276, 80.0],
-  ["M9", 49.276, 122.0], ["M9", 49.276, 126.0], ["M9", 49.276, 130.0], ["M9", 52.276, 122.0], ["M9", 52.276, 126.0], ["M9", 52.276, 130.0], ["M9", 55.276, 122.0], ["M9", 55.276, 126.0], ["M9", 55.276, 130.0], ["M9", 58.276, 122.0], ["M9", 58.276, 126.0], ["M9", 58.276, 130.0],
-  ["M9", 156.796, 22.0], ["M9", 156.796, 26.0], ["M9", 156.796, 30.0], ["M9", 159.796, 22.0], ["M9", 159.796, 26.0], ["M9", 159.796, 30.0], ["M9", 162.796, 22.0], ["M9", 162.796, 26.0], ["M9", 162.796, 30.0], ["M9", 165.796, 22.0], ["M9", 165.796, 26.0], ["M9", 165.796, 30.0],
-  ["M9", 156.796, 72.0], ["M9", 156.796, 76.0], ["M9", 156.796, 80.0], ["M9", 159.796, 72.0], ["M9", 159.796, 76.0], ["M9", 159.796, 80.0], ["M9", 162.796, 72.0], ["M9", 162.796, 76.0], ["M9", 162.796, 80.0], ["M9", 165.796, 72.0], ["M9", 165.796, 76.0], ["M9", 165.796, 80.0],
-  ["M9", 156.796, 122.0], ["M9", 156.796, 126.0], ["M9", 156.796, 130.0], ["M9", 159.796, 122.0], ["M9", 159.796, 126.0], ["M9", 159.796, 130.0], ["M9", 162.796, 122.0], ["M9", 162.796, 126.0], ["M9", 162.796, 130.0], ["M9", 165.796, 122.0], ["M9", 165.796, 126.0], ["M9", 165.796, 130.0],
-  ["M9", 264.316, 22.0], ["M9", 264.316, 26.0], ["M9", 264.316, 30.0], ["M9", 267.316, 22.0], ["M9", 267.316, 26.0], ["M9", 267.316, 30.0], ["M9", 270.316, 22.0], ["M9", 270.316, 26.0], ["M9", 270.316, 30.0], ["M9", 273.316, 22.0], ["M9", 273.316, 26.0], ["M9", 273.316, 30.0],
-  ["M9", 264.316, 72.0], ["M9", 264.316, 76.0], ["M9", 264.316, 80.0], ["M9", 267.316, 72.0], ["M9", 267.316, 76.0], ["M9", 267.316, 80.0], ["M9", 270.316, 72.0], ["M9", 270.316, 76.0], ["M9", 270.316, 80.0], ["M9", 273.316, 72.0], ["M9", 273.316, 76.0], ["M9", 273.316, 80.0],
-  ["M9", 264.316, 122.0], ["M9", 264.316, 126.0], ["M9", 264.316, 130.0], ["M9", 267.316, 122.0], ["M9", 267.316, 126.0], ["M9", 267.316, 130.0], ["M9", 270.316, 122.0], ["M9", 270.316, 126.0], ["M9", 270.316, 130.0], ["M9", 273.316, 122.0], ["M9", 273.316, 126.0], ["M9", 273.316, 130.0],
-  ["M9", 371.836, 22.0], ["M9", 371.836, 26.0], ["M9", 371.836, 30.0], ["M9", 374.836, 22.0], ["M9", 374.836, 26.0], ["M9", 374.836, 30.0], ["M9", 377.836, 22.0], ["M9", 377.836, 26.0], ["M9", 377.836, 30.0], ["M9", 380.836, 22.0], ["M9", 380.836, 26.0], ["M9", 380.836, 30.0],
-  ["M9", 371.836, 72.0], ["M9", 371.836, 76.0], ["M9", 371.836, 80.0], ["M9", 374.836, 72.0], ["M9", 374.836, 76.0], ["M9", 374.836, 80.0], ["M9", 377.836, 72.0], ["M9", 377.836, 76.0], ["M9", 377.836, 80.0], ["M9", 380.836, 72.0], ["M9", 380.836, 76.0], ["M9", 380.836, 80.0],
-  ["M9", 371.836, 122.0], ["M9", 371.836, 126.0], ["M9", 371.836, 130.0], ["M9", 374.836, 122.0], ["M9", 374.836, 126.0], ["M9", 374.836, 130.0], ["M9", 377.836, 122.0], ["M9", 377.836, 126.0], ["M9", 377.836, 130.0], ["M9", 380.836, 122.0], ["M9", 380.836, 126.0], ["M9", 380.836, 130.0],
-  ["M9", 479.356, 22.0], ["M9", 479.356, 26.0], ["M9", 479.356, 30.0], ["M9", 482.356, 22.0], ["M9", 482.356, 26.0], ["M9", 482.356, 30.0], ["M9", 485.356, 22.0], ["M9", 485.356, 26.0], ["M9", 485.356, 30.0], ["M9", 488.356, 22.0], ["M9", 488.356, 26.0], ["M9", 488.356, 30.0],
-  ["M9", 479.356, 72.0], ["M9", 479.356, 76.0], ["M9", 479.356, 80.0], ["M9", 482.356, 72.0], ["M9", 482.356, 76.0], ["M9", 482.356, 80.0], ["M9", 485.356, 72.0], ["M9", 485.356, 76.0], ["M9", 485.356, 80.0], ["M9", 488.356, 72.0], ["M9", 488.356, 76.0], ["M9", 488.356, 80.0],
-  ["M9", 479.356, 122.0], ["M9", 479.356, 126.0], ["M9", 479.356, 130.0], ["M9", 482.356, 122.0], ["M9", 482.356, 126.0], ["M9", 482.356, 130.0], ["M9", 485.356, 122.0], ["M9", 485.356, 126.0], ["M9", 485.356, 130.0], ["M9", 488.356, 122.0], ["M9", 488.356, 126.0], ["M9", 488.356, 130.0],
-  ["M9", 586.876, 22.0], ["M9", 586.876, 26.0], ["M9", 586.876, 30.0], ["M9", 589.876, 22.0], ["M9", 589.876, 26.0], ["M9", 589.876, 30.0], ["M9", 592.876, 22.0], ["M9", 592.876, 26.0], ["M9", 592.876, 30.0], ["M9", 595.876, 22.0], ["M9", 595.876, 26.0], ["M9", 595.876, 30.0],
-  ["M9", 586.876, 72.0], ["M9", 586.876, 76.0], ["M9", 586.876, 80.0], ["M9", 589.876, 72.0], ["M9", 589.876, 76.0], ["M9", 589.876, 80.0], ["M9", 592.876, 72.0], ["M9", 592.876, 76.0], ["M9", 592.876, 80.0], ["M9", 595.876, 72.0], ["M9", 595.876, 76.0], ["M9", 595.876, 80.0],
-  ["M9", 586.876, 122.0], ["M9", 586.876, 126.0], ["M9", 586.876, 130.0], ["M9", 589.876, 122.0], ["M9", 589.876, 126.0], ["M9", 589.876, 130.0], ["M9", 592.876, 122.0], ["M9", 592.876, 126.0], ["M9", 592.876, 130.0], ["M9", 595.876, 122.0], ["M9", 595.876, 126.0], ["M9", 595.876, 130.0],
+  ["M9", 49.276, 22.0], ["M9", 49.276, 26.0], ["M9", 49.276, 30.0], ["M9", 55.276, 22.0], ["M9", 55.276, 26.0], ["M9", 55.276, 30.0],
+  ["M9", 49.276, 72.0], ["M9", 49.276, 76.0], ["M9", 49.276, 80.0], ["M9", 55.276, 72.0], ["M9", 55.276, 76.0], ["M9", 55.276, 80.0],
+  ["M9", 49.276, 122.0], ["M9", 49.276, 126.0], ["M9", 49.276, 130.0], ["M9", 55.276, 122.0], ["M9", 55.276, 126.0], ["M9", 55.276, 130.0],
+  ["M9", 156.796, 22.0], ["M9", 156.796, 26.0], ["M9", 156.796, 30.0], ["M9", 162.796, 22.0], ["M9", 162.796, 26.0], ["M9", 162.796, 30.0],
+  ["M9", 156.796, 72.0], ["M9", 156.796, 76.0], ["M9", 156.796, 80.0], ["M9", 162.796, 72.0], ["M9", 162.796, 76.0], ["M9", 162.796, 80.0],
+  ["M9", 156.796, 122.0], ["M9", 156.796, 126.0], ["M9", 156.796, 130.0], ["M9", 162.796, 122.0], ["M9", 162.796, 126.0], ["M9", 162.796, 130.0],
+  ["M9", 264.316, 22.0], ["M9", 264.316, 26.0], ["M9", 264.316, 30.0], ["M9", 270.316, 22.0], ["M9", 270.316, 26.0], ["M9", 270.316, 30.0],
+  ["M9", 264.316, 72.0], ["M9", 264.316, 76.0], ["M9", 264.316, 80.0], ["M9", 270.316, 72.0], ["M9", 270.316, 76.0], ["M9", 270.316, 80.0],
+  ["M9", 264.316, 122.0], ["M9", 264.316, 126.0], ["M9", 264.316, 130.0], ["M9", 270.316, 122.0], ["M9", 270.316, 126.0], ["M9", 270.316, 130.0],
+  ["M9", 371.836, 22.0], ["M9", 371.836, 26.0], ["M9", 371.836, 30.0], ["M9", 377.836, 22.0], ["M9", 377.836, 26.0], ["M9", 377.836, 30.0],
+  ["M9", 371.836, 72.0], ["M9", 371.836, 76.0], ["M9", 371.836, 80.0], ["M9", 377.836, 72.0], ["M9", 377.836, 76.0], ["M9", 377.836, 80.0],
+  ["M9", 371.836, 122.0], ["M9", 371.836, 126.0], ["M9", 371.836, 130.0], ["M9", 377.836, 122.0], ["M9", 377.836, 126.0], ["M9", 377.836, 130.0],
+  ["M9", 479.356, 22.0], ["M9", 479.356, 26.0], ["M9", 479.356, 30.0], ["M9", 485.356, 22.0], ["M9", 485.356, 26.0], ["M9", 485.356, 30.0],
+  ["M9", 479.356, 72.0], ["M9", 479.356, 76.0], ["M9", 479.356, 80.0], ["M9", 485.356, 72.0], ["M9", 485.356, 76.0], ["M9", 485.356, 80.0],
+  ["M9", 479.356, 122.0], ["M9", 479.356, 126.0], ["M9", 479.356, 130.0], ["M9", 485.356, 122.0], ["M9", 485.356, 126.0], ["M9", 485.356, 130.0],
+  ["M9", 586.876, 22.0], ["M9", 586.876, 26.0], ["M9", 586.876, 30.0], ["M9", 592.876, 22.0], ["M9", 592.876, 26.0], ["M9", 592.876, 30.0],
+  ["M9", 586.876, 72.0], ["M9", 586.876, 76.0], ["M9", 586.876, 80.0], ["M9", 592.876, 72.0], ["M9", 592.876, 76.0], ["M9", 592.876, 80.0],
+  ["M9", 586.876, 122.0], ["M9", 586.876, 126.0], ["M9", 586.876, 130.0], ["M9", 592.876, 122.0], ["M9", 592.876, 126.0], ["M9", 592.876, 130.0],
 ]

@@ -23,7 +23,36 @@ foreach inst [$block getInsts] {
 # Edits
 remove_fillers
 global_route -start_incremental
+
+# Clock drivers
+# The clock nets in the crowded middle of the north strip run long, and the sign-off
+# of run top_route_4 saw up to 96 ps of slew at TT on register clock pins (limit
+# 60 ps) and slow clock gate inputs behind BUFx4 pads and BUFx8 tree buffers. A
+# driver whose clock sinks see more than 65 ps at SS is upsized one step. The hold
+# fix below then works on the new arrivals.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+  BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set slow_drivers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if { [get_property $pin slew_max] > 65.0 } {
+    foreach driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"] {
+      dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+}
+set upsized 0
+foreach name [dict keys $slow_drivers] {
+  set cell [get_cells $name]
+  set master [get_property $cell ref_name]
+  if { [dict exists $clock_sizes $master] } {
+    replace_cell $cell [dict get $clock_sizes $master]
+    incr upsized
+  }
+}
+utl::info FLW 971 "Upsized $upsized of [dict size $slow_drivers] clock drivers."
+
 repair_design
+repair_timing -setup -setup_margin 0
 set ::env(HOLD_FIX_MIN_SLACK) 3
 # The routed copy is timed on its extracted parasitics, so the ECO keeps the flow's
 # hold margin and not the wider one of the global routes.
@@ -32,26 +61,44 @@ source $::env(FLOW_SCRIPTS)/hold_fix.tcl
 global_connect
 detailed_placement
 
-# Nets whose pins were added, removed or moved lose their wires.
+# Nets whose pins were added, removed or moved lose their wires, and so do the nets
+# of every cell beside a changed one. A pin beside a wider cell can lose the access
+# point that its old wire used: run top_eco_3 stopped in detailed routing with
+# DRT-1231 on a flop's SE pin next to an upsized clock buffer.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $before [$inst getName]]
+       || [list [$inst getMaster] {*}[$inst getLocation]] != [dict get $before [$inst getName]] } {
+    set box [$inst getBBox]
+    lappend changed_boxes [list [expr { [$box xMin] - 500 }] [expr { [$box yMin] - 300 }] \
+      [expr { [$box xMax] + 500 }] [expr { [$box yMax] + 300 }]]
+  }
+}
+set affected {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  foreach area $changed_boxes {
+    lassign $area x0 y0 x1 y1
+    if { [$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1 } {
+      dict set affected [$inst getName] 1
+      break
+    }
+  }
+}
 set touched 0
 foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getWire] == "NULL" } {
     continue
   }
-  set changed 0
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if { ![dict exists $before [$inst getName]]
-         || [list [$inst getMaster] {*}[$inst getLocation]] != [dict get $before [$inst getName]] } {
-      set changed 1
+    if { [dict exists $affected [[$iterm getInst] getName]] } {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
       break
     }
   }
-  if { $changed } {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
 }
+utl::info FLW 972 "[llength $changed_boxes] cells changed, [dict size $affected] cells beside them."
 utl::info FLW 970 "Routing $touched nets again."
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1

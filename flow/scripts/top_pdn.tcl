@@ -35,10 +35,11 @@ set m8_offset 0.9
 set m8_pitch [expr { ($die_top - 0.1 - 0.8 - 2.6 - $m8_offset) / ($m8_pairs - 1) }]
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.0 -pitch $m8_pitch -offset $m8_offset
 
-# M9 follows the assumed bumps at the tile pitch: four VDD straps over the middle of
-# each tile and four VSS straps over each channel. Each group is 11 um wide, so that
-# a bump's pad lands on all four. Straps are at the deck's widest (2 um, M9.W.5).
-foreach shift {-4.5 -1.5 1.5 4.5} {
+# M9 follows the assumed bumps at the tile pitch: two VDD straps over the middle of
+# each tile and two VSS straps over each channel, 6 um apart and at the deck's widest
+# (2 um, M9.W.5), so that a bump's pad lands on both. Straps 3 um apart were left out
+# by pdngen in run top_route_4, without a message.
+foreach shift {-4.5 1.5} {
   add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing [expr { $tile_pitch / 2 - 2.0 }] \
     -pitch $tile_pitch -offset [expr { $tile_middle + $shift }] -starts_with POWER \
     -extend_to_boundary
