@@ -36,6 +36,8 @@ top_route_1               top     detail rt   -10.1 (grt)  n/a       +11.0     0
 top_route_2               top     sign-off    -72.4        -266.5    -14.8     0      615      n/a   11,050 own  trunk double width on M6/M7; routed to GDS
 top_route_3               top     sign-off    -89.9        -540.1    -12.4     0      519      n/a   n/a         clock pads on every load, M8 1.6 um
 top_eco_2                 top     ECO         n/a          n/a       n/a       n/a    ~2,000   n/a   n/a         slew and hold ECO; router stopped
+top_route_4               top     sign-off    -31.4        -98.7     -51.3     0      0        n/a   11,953 own  slew limit at tile pins, 21 M8 pairs, BUFx4 pads
+top_eco_3                 top     ECO         -273.4       n/a       -42.5     n/a    0        n/a   n/a         clock drivers upsized, 1,103 nets rerouted; not used
 ========================= ======= =========== ============ ========= ========= ====== ======== ===== =========== ===============================
 
 Cells are placed standard cells without taps. Utilization counts cells and

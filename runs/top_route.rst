@@ -344,3 +344,24 @@ broadcast now meets it), hold -51.3 ps at FF; clk_core skew 110.4 ps at SS
 and 91.3 ps at FF (limit 100 ps), insertion 523.9 ps, halo port window
 33.3 ps, every tile's mean within 14.4 ps of the copy's; pclk skew 107.1 ps
 at SS and 65.4 ps at FF.
+
+top_eco_3
+---------
+
+``make top-eco`` on top_route_4. The ECO upsized the 7 clock drivers whose
+sinks saw over 65 ps of slew at SS, repaired slew (27 buffers) and setup
+(11 cells resized), and its hold fix added no buffer. A first attempt
+stopped in detailed routing with DRT-1231 on a flop's SE pin beside an
+upsized clock buffer. The second also routed the nets of every cell within
+0.5 um of a changed one (1,103 nets) and reached 0 violations after 7
+iterations (5,848 after the first). The rerouted broadcast nets came out
+longer in the crowded north strip, and a run of the parasitics, slack,
+clocks and electrical checks on it read setup -273.4 ps (u_config/applied
+to tile 0's cfg_trk_qual pin), hold -42.5 ps, clock-pin slew 91.7 ps and 32
+slew pins up to 829 ps. The copy is therefore signed off on top_route_4, and
+``make signoff`` no longer runs the ECO. The hold fix found no path to mend
+with hold at -48.2 ps because, with propagated clocks, a path's pins begin
+with the launching clock's tree, so every register path looked like one
+through the clock tree and was left out: of 187 paths under the margin, 0
+were candidates. The hold fixes of every earlier top run mended only paths
+from ports for the same reason.
