@@ -83,10 +83,12 @@ mutants, coverage, power, SDC and routing pass. It reads:
   propagated clocks a path's pins begin with the launching clock's tree, so
   the fix took every register path for one through the clock tree and
   mended only paths from ports, in every top run so far.
-- Own checks: flat timing and the clock figures above (skew 110.4 ps at
-  SS over 100 ps), pclk skew 107.1 ps at SS. The four-state run on the
-  netlists sees scan_out unknown after reset in functional mode (the chains
-  end on data registers without reset).
+- Own checks on top_route_4: flat timing and the clock figures above (skew
+  110.4 ps at SS over 100 ps), pclk skew 107.1 ps at SS. The floorplan
+  figures, the scan shift through all nine chains and the two-copy run
+  pass. The four-state run on the netlists sees scan_out unknown after
+  reset in functional mode (the chains end on data registers without
+  reset).
 - `make signoff` from a clean checkout has not been run end to end; this
   session built the stages one at a time.
 
