@@ -116,10 +116,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_pre_grt.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_post_grt.tcl
 export HOLD_FIX_CELL = BUFx2_ASAP7_75t_R
-# Hold slack fell by up to 27 ps from the global routes to the routed copy (run
-# top_route_3: -12.4 ps at FF on status counters into the settings registers), so
-# the hold fixes after global routing keep 30 ps in hand.
-export HOLD_FIX_MARGIN = 30
+# The hold fix takes only the data part of each path (hold_fix.tcl).
+export HOLD_FIX_FROM_STARTPOINT = 1
 export HOLD_FIX_STEP = 12
 
 # finishing

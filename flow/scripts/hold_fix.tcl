@@ -4,9 +4,6 @@
 # the delay on the first load pin along the path that still has the setup slack
 # for it, which is usually the pin where the short branch leaves the long one.
 set margin $::env(HOLD_SLACK_MARGIN)
-if { [info exists ::env(HOLD_FIX_MARGIN)] } {
-  set margin $::env(HOLD_FIX_MARGIN)
-}
 set cell $::env(HOLD_FIX_CELL)
 set fast_delay $::env(HOLD_FIX_STEP)
 set slow_ratio 3.0
@@ -30,7 +27,20 @@ for { set round 0 } { $round < 3 } { incr round } {
     # left to repair_timing, so that no delay lands on a clock net.
     set pins {}
     set on_clock 0
-    foreach pin [lreverse [[$path path] pins]] {
+    set path_pins [lreverse [[$path path] pins]]
+    # With propagated clocks the path's pins begin with the launching clock's tree,
+    # which made every register path look like one through the clock tree: only
+    # paths from ports were mended (run top_eco_3 found no candidate among 187
+    # paths). The top starts at the startpoint. The tile keeps the old selection,
+    # with which its signed-off layout (tile_eco_3) was built.
+    if { [info exists ::env(HOLD_FIX_FROM_STARTPOINT)] } {
+      set start [get_full_name [get_property $path startpoint]]
+      set first [lsearch -exact [lmap pin $path_pins { get_full_name $pin }] $start]
+      if { $first > 0 } {
+        set path_pins [lrange $path_pins $first end]
+      }
+    }
+    foreach pin $path_pins {
       set name [get_full_name $pin]
       if { $name in $clock_ports || [regexp {^(clkbuf_|delaybuf_|clkload)|/u_icg/} $name] } {
         set on_clock 1

@@ -54,9 +54,6 @@ utl::info FLW 971 "Upsized $upsized of [dict size $slow_drivers] clock drivers."
 repair_design
 repair_timing -setup -setup_margin 0
 set ::env(HOLD_FIX_MIN_SLACK) 3
-# The routed copy is timed on its extracted parasitics, so the ECO keeps the flow's
-# hold margin and not the wider one of the global routes.
-unset -nocomplain ::env(HOLD_FIX_MARGIN)
 source $::env(FLOW_SCRIPTS)/hold_fix.tcl
 global_connect
 detailed_placement
