@@ -38,6 +38,7 @@ top_route_3               top     sign-off    -89.9        -540.1    -12.4     0
 top_eco_2                 top     ECO         n/a          n/a       n/a       n/a    ~2,000   n/a   n/a         slew and hold ECO; router stopped
 top_route_4               top     sign-off    -31.4        -98.7     -51.3     0      0        n/a   11,953 own  slew limit at tile pins, 21 M8 pairs, BUFx4 pads
 top_eco_3                 top     ECO         -273.4       n/a       -42.5     n/a    0        n/a   n/a         clock drivers upsized, 1,103 nets rerouted; not used
+top_route_5               top     sign-off    -24.0        -34.2     +7.8      0      0        n/a   11,949 own  hold fix from the startpoint (was skipping all)
 ========================= ======= =========== ============ ========= ========= ====== ======== ===== =========== ===============================
 
 Cells are placed standard cells without taps. Utilization counts cells and

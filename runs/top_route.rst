@@ -365,3 +365,51 @@ with the launching clock's tree, so every register path looked like one
 through the clock tree and was left out: of 187 paths under the margin, 0
 were candidates. The hold fixes of every earlier top run mended only paths
 from ports for the same reason.
+
+top_route_5
+-----------
+
+Flow of commit 653f40f, from global routing on the tree of top_route_4.
+The only change is in the hold fix (hold_fix.tcl). With propagated clocks
+the pins of a timing path begin with the launching clock's tree, so the fix
+took every register path for one through the clock tree and left it alone:
+in a session on top_route_4 it found 0 candidates among 187 paths under its
+margin, and in every earlier top run it had mended only paths from ports.
+At the top it now starts each path at its startpoint (the tile keeps the
+old selection, with which its signed-off layout was built). The margin
+after global routing is back at the flow's 15 ps, since the global routes
+read hold about 40 ps worse than the routed copy.
+
+After global routing the hold fix put 367 buffers on 171 pins; the
+estimate then read hold +7.7 ps and setup -103.2 ps (top_route_4 read
+-8.0 ps at the same point, from a repair that inserted 205 buffers in
+place of 204). Detailed routing took about 35 minutes to 0 violations.
+
+``signoff run signoff/egid.toml --record`` (SIGNOFF OPEN, every miss on the
+pending list; the report quotes the pending rows of top_route_4, which were
+updated after the run)::
+
+    setup/func/SS   -24.0 ps, u_rho/tower[58] to u_rho/group[29] D; 3 of 7665 endpoints
+    hold            passes at SS, TT and FF in both modes
+    clocks slew/TT  99.1 ps at u_config/status[24] CLK, 7 of 1766 pins over 60 ps
+    slew/func/SS    39 pins over 320 ps, worst u_rho/place5469/A 435.9 ps
+    port_buffers    116 halo input ports without a buffer (planned)
+    drc             0 markers
+    ir              VDD 1.06%, VSS 0.84%
+    rtl registers   65 of 1770 proofs undecided
+    equiv, rtl      96 tile scan_in pins differ (stitched; the RTL ties them to 0)
+
+Port skew, crossings, gatesim, lvs, mutants (90%, control 95%), coverage
+(100% lines, 99.6% branches), power (53.8 mW), sdc and routing pass.
+
+Flat timing of the copy (sign-off netlists and parasitics of tile_eco_3 and
+this run): setup -28.1 ps at SS on a scan path inside tile 10
+(u_window/feed_row[20] to window[36] SI, which functional mode times with
+scan_en free), hold +26.7 ps at SS and +7.8 ps at FF; clk_core insertion
+513.9 ps, skew 109.0 ps at SS and 83.4 ps at FF (limit 100 ps), every
+tile's mean within 11.3 ps of the copy's, halo port window 28.0 ps at SS
+and 21.8 ps at FF; pclk skew 108.3 ps at SS and 66.4 ps at FF. The
+floorplan figures, the two-copy run (+259.7 ps setup, +167.9 ps hold) and
+the scan shift through all nine chains pass, and shift mode meets setup and
+hold flat (+7.8 ps at FF). The four-state run on the netlists still sees
+scan_out unknown after reset in functional mode.

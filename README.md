@@ -7,18 +7,18 @@ copy covers 20 eta by 60 phi crystals with twelve identical hardened tiles
 (`egid`: APB registers, crossing timing, track distribution, rho and the
 candidate output). Six copies abut in phi on the trigger die. The tile is
 signed off (`signoff run signoff/egid_tile.toml`: SIGNOFF PASS, run
-tile_eco_3). The copy is routed to GDS (run top_route_4) but not signed off
+tile_eco_3). The copy is routed to GDS (run top_route_5) but not signed off
 (see below).
 
 <img src="runs/egid_tile_route.png" alt="routed tile" width="60" align="right">
 
-![routed copy, run top_route_4](runs/egid_route.png)
+![routed copy, run top_route_5](runs/egid_route.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 943 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +8.5 ps, hold +10.3 ps | tile_eco_3 |
 | Tile cells | about 26,000 | 31,467 synthesized at TRACK_SLOTS = 6; 35,236 placed | tile_eco_3 |
-| Top's own cells | about 15,000 | 6,020 synthesized, 11,953 placed, besides the 12 tiles; 357,840 at both levels | top_route_4 |
+| Top's own cells | about 15,000 | 6,020 synthesized, 11,949 placed, besides the 12 tiles; 357,840 at both levels | top_route_5 |
 | Tile utilization | 62% | 62.2% routed (cells and taps over 7,882 um2) | tile_eco_3 |
 | Outline | about 4:1 | 645.12 by 167.88 um, 3.84:1 | top_route_2 |
 | Channels | at most 8 um | 4 um | top_route_2 |
@@ -28,12 +28,12 @@ tile_eco_3). The copy is routed to GDS (run top_route_4) but not signed off
 | Tile power | none | 4.05 mW at the workload | tile_eco_3 |
 | Latency | at most 74 cycles | 66 cycles, every crossing of every run | bench, all twelve runs |
 | Crossing interval | 26 cycles | 26 cycles over 110 crossings | bench `workload` |
-| Mutants, tile and copy | 85% all, 70% control | 90% and 90% (tile); 90% and 95% (copy) | tile_eco_3, top_route_3 |
-| Coverage, tile and copy | 90% lines and branches | 100% and 99.4% (tile); 100% and 99.6% (copy) | tile_eco_3, top_route_3 |
-| Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 523.9 ps, 110.4 ps (91.3 ps at FF; every tile's mean within 14.4 ps of the copy's), 33.3 ps at SS | top_route_4 |
-| Clock, copy | 943 ps | setup -31.4 ps at SS, hold -51.3 ps at FF (sign-off and flat alike) | top_route_4 |
-| Copy power | none | 53.8 mW at the workload | top_route_4 |
-| Static IR drop, top | 2.2% of the 3% | 1.06% VDD, 0.85% VSS, from the assumed bumps | top_route_4 |
+| Mutants, tile and copy | 85% all, 70% control | 90% and 90% (tile); 90% and 95% (copy) | tile_eco_3, top_route_5 |
+| Coverage, tile and copy | 90% lines and branches | 100% and 99.4% (tile); 100% and 99.6% (copy) | tile_eco_3, top_route_5 |
+| Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 513.9 ps, 109.0 ps (83.4 ps at FF; every tile's mean within 11.3 ps of the copy's), 28.0 ps at SS | top_route_5 |
+| Clock, copy | 943 ps | sign-off: setup -24.0 ps at SS, hold +7.8 ps at FF; flat: setup -28.1 ps at SS, hold +7.8 ps at FF | top_route_5 |
+| Copy power | none | 53.8 mW at the workload | top_route_5 |
+| Static IR drop, top | 2.2% of the 3% | 1.06% VDD, 0.84% VSS, from the assumed bumps | top_route_5 |
 
 Each figure names its run in the run table in `runs/`. The tile figures
 come from `signoff run signoff/egid_tile.toml` on the tile that the flow
@@ -53,42 +53,42 @@ levels), the constraints by mode, and the tile from RTL to GDS: its own
 sign-off run passes every check (run tile_eco_3).
 
 Open, each listed in `signoff/pending` where it is a check's item. The top
-is routed (run top_route_4: 0 violations after detailed routing, GDS with
+is routed (run top_route_5: 0 violations after detailed routing, GDS with
 the twelve tiles merged). Its recorded sign-off run (`--record`, figures in
 `runs/signoff.csv`) ends SIGNOFF OPEN: every miss is on the pending list.
-DRC (0 markers), IR drop, port skew, crossings, gate-level simulation, LVS,
-mutants, coverage, power, SDC and routing pass. It reads:
+Hold at every corner, DRC (0 markers), IR drop, port skew, crossings,
+gate-level simulation, LVS, mutants, coverage, power, SDC and routing pass.
+It reads:
 
-- Setup -31.4 ps at SS on 6 endpoints (the core reset into the clock gate
-  enables of the status counters, whose clock inputs are slow) and hold
-  -51.3 ps at FF on 36 endpoints (scan and data inputs of the status and
-  settings registers). The balance pads are cells, whose delay falls more
-  from SS to FF than that of the long gated branches in the crowded middle
-  of the north strip, so the padded registers run ahead at FF.
-- Clock-pin slew 96.2 ps at TT on 8 of 1,766 pins (limit 60 ps).
-- Slew over 320 ps on 23 pins of long strip nets (worst 367.5 ps); the 116
+- Setup -24.0 ps at SS on 3 endpoints (u_rho tower sums into the rho group
+  adders).
+- Clock-pin slew 99.1 ps at TT on 7 of 1,766 pins (limit 60 ps), on long
+  clock nets in the crowded middle of the north strip.
+- Slew over 320 ps on 39 pins of long strip nets (worst 435.9 ps); the 116
   halo input ports join the end tiles' pins without a buffer of their own,
   as the copy-edge budget plans.
-- The rtl check leaves 65 register proofs of the rho unit undecided, now
-  also with the machine to itself.
+- The rtl check leaves 65 register proofs of the rho unit undecided, also
+  with the machine to itself (run top_route_4).
 - equiv and rtl: the 96 tile scan_in pins that the flow stitches differ
   from the netlist and RTL, which tie them to 0. The sign-off command names
   only the top's own ports as inserted (a `tool:` row, retried with
   signoff 1.6d); the scan shift simulation stands in.
-- The closing ECO (`make top-eco`: clock drivers upsized, slew and hold
-  repair, touched nets and their neighbors' nets routed again) routed to
-  0 violations on top_route_4, but its reroutes in the crowded north strip
-  lost setup on the settings broadcast (-273.4 ps), so the copy is signed
-  off without it (run top_eco_3). Its hold fix added no buffer: with
-  propagated clocks a path's pins begin with the launching clock's tree, so
-  the fix took every register path for one through the clock tree and
-  mended only paths from ports, in every top run so far.
-- Own checks on top_route_4: flat timing and the clock figures above (skew
-  110.4 ps at SS over 100 ps), pclk skew 107.1 ps at SS. The floorplan
-  figures, the scan shift through all nine chains and the two-copy run
-  pass. The four-state run on the netlists sees scan_out unknown after
-  reset in functional mode (the chains end on data registers without
-  reset).
+- The hold fix after global routing had mended only paths from ports in
+  every top run before top_route_5: with propagated clocks a path's pins
+  begin with the launching clock's tree, so it took every register path for
+  one through the clock tree. It now starts at the startpoint at the top
+  (the tile keeps the old selection, with which it was signed off), and the
+  copy's hold misses (-51.3 ps at FF in top_route_4) are gone.
+- The closing ECO (`make top-eco`) is not part of the sign-off: on
+  top_route_4 its reroutes in the crowded north strip lost setup on the
+  settings broadcast (-273.4 ps, run top_eco_3).
+- Own checks on top_route_5: flat timing misses setup by 28.1 ps at SS on a
+  scan path inside tile 10 and the clock skew over every register is
+  109.0 ps at SS (limit 100 ps; 83.4 ps at FF), pclk skew 108.3 ps at SS.
+  The floorplan figures, the scan shift through all nine chains and the
+  two-copy run pass. The four-state run on the netlists sees scan_out
+  unknown after reset in functional mode (the chains end on data registers
+  without reset).
 - `make signoff` from a clean checkout has not been run end to end; this
   session built the stages one at a time.
 
