@@ -57,10 +57,10 @@ gds = "build/egid_tile/views/egid_tile.gds"
 lib = { slow = "build/egid_tile/views/egid_tile_ss.lib", typical = "build/egid_tile/views/egid_tile_tt.lib", fast = "build/egid_tile/views/egid_tile_ff.lib" }
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "gen_tile*/scan_in*" = 0 }
 ports = ["scan_in", "scan_out"]
 stage = "layout"
-reason = "the flow swaps in scan flops and stitches the chains through the tiles after placement, and the RTL ties scan_out low"
+reason = "the flow swaps in scan flops and stitches the chains through the tiles after placement, and the RTL ties scan_out low; the RTL also ties the tiles' scan_in pins to 0, where the layout joins each to the chain before it, and with scan_en at 0 a tile reads scan_in only at its scan flops' SI, which the flop then ignores"
 
 # reserved write-data bits
 [[allow]]
