@@ -79,8 +79,11 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS = 1
 
-# Scan chains are stitched by location once the cells have their places.
+# Scan chains are stitched by location once the cells have their places. The scan
+# outputs are gated with scan_en, so that they stay low in functional mode as the
+# RTL ties them.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_post_gpl.tcl
+export SCAN_OUT_GATE = scan_en
 
 # clock tree
 # Own trunk in the north strip to the twelve tile clock pins, with register taps beside
@@ -95,6 +98,9 @@ export CLOCK_WIRE_LAYER = M6
 # A pad that drives a branch's loads drove up to 23 fF, and BUFx2 left 75 ps of
 # clock slew there at TT (run top_route_3, limit 60 ps).
 export CLOCK_PAD_CELL = BUFx4_ASAP7_75t_L
+# Clock pins farther than this (um) from their net's driver get a buffer of their
+# own after the tree (clock_far_sinks.tcl).
+export CLOCK_FAR_SINK = 35
 # A north register tap with more registers than this starts on its half's net.
 export CLOCK_EARLY_TAP_SINKS = 200
 export CLOCK_BALANCE_LIB = $(TILE_VIEWS)/egid_tile_ss.lib
@@ -108,6 +114,9 @@ export SETUP_SLACK_MARGIN = 10
 # the 320 ps limit at SS).
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# TOP_MAX_WIRE_LENGTH (um), the longest net that the repair after global routing
+# leaves without a repeater, stays unset: at 70 um (run top_route_6) it cost setup
+# and hold (top_post_grt.tcl).
 export HOLD_SLACK_MARGIN = 15
 export HOLD_BUFFER_PERCENT = 60
 

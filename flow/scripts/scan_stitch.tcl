@@ -312,6 +312,26 @@ set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_$flavor]
 if { $port_buffer == "NULL" } {
   utl::error FLW 956 "No BUFx2 of flavor {$flavor} for the scan_out ports."
 }
+# Gated scan outputs (SCAN_OUT_GATE names the scan enable port)
+# The RTL ties scan_out low. With the chains stitched, functional mode showed the
+# last flop of each chain at the port, a data register without reset, and the
+# four-state simulation of run top_route_5 saw scan_out unknown after reset. Where
+# SCAN_OUT_GATE is set, each port takes the chain through an AND with the scan
+# enable instead of a buffer, so that it is low outside scan shift, as in the RTL.
+set port_gate_net "NULL"
+set port_cell_name scan_out_buffer
+if { [info exists ::env(SCAN_OUT_GATE)] } {
+  set port_buffer [[ord::get_db] findMaster AND2x2_ASAP7_75t_$flavor]
+  if { $port_buffer == "NULL" } {
+    utl::error FLW 957 "No AND2x2 of flavor {$flavor} for the scan_out ports."
+  }
+  set gate_port [$block findBTerm $::env(SCAN_OUT_GATE)]
+  if { $gate_port == "NULL" || [$gate_port getNet] == "NULL" } {
+    utl::error FLW 958 "No net on the port $::env(SCAN_OUT_GATE) for the scan_out gates."
+  }
+  set port_gate_net [$gate_port getNet]
+  set port_cell_name scan_out_gate
+}
 set core [$block getCoreArea]
 
 # Stitching
@@ -352,8 +372,11 @@ foreach chain $chains {
   set scan_out [$block findBTerm "scan_out\[$index\]"]
   lappend released [$scan_out getNet]
   $scan_out disconnect
-  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+  set buffer [odb::dbInst_create $block $port_buffer "${port_cell_name}_$index"]
   [$buffer findITerm A] connect $source
+  if { $port_gate_net != "NULL" } {
+    [$buffer findITerm B] connect $port_gate_net
+  }
   set port_net [odb::dbNet_create $block "scan_out_port_$index"]
   [$buffer findITerm Y] connect $port_net
   $scan_out connect $port_net
@@ -518,8 +541,11 @@ if { $tile_passes != $tile_chains * [llength $tiles] } {
 for { set index 0 } { $index < $chain_count } { incr index } {
   set net [[$block findBTerm "scan_out\[$index\]"] getNet]
   set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-  if { $pins ne [list "scan_out_buffer_$index/Y"] || [llength [$net getBTerms]] != 1 } {
-    utl::error FLW 948 "scan_out\[$index\] is on [$net getName] with {$pins}, expected scan_out_buffer_$index/Y alone."
+  if { $pins ne [list "${port_cell_name}_$index/Y"] || [llength [$net getBTerms]] != 1 } {
+    utl::error FLW 948 "scan_out\[$index\] is on [$net getName] with {$pins}, expected ${port_cell_name}_$index/Y alone."
+  }
+  if { $port_gate_net != "NULL" && [[[$block findInst "${port_cell_name}_$index"] findITerm B] getNet] != $port_gate_net } {
+    utl::error FLW 939 "${port_cell_name}_$index is not gated by $::env(SCAN_OUT_GATE)."
   }
 }
 

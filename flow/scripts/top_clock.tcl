@@ -89,6 +89,49 @@ proc trunk_buffer { name x strip row_index in_net } {
   return $out_net
 }
 
+# Clock gates to the middle of their registers
+# The tree builder moves each clock gate to the centre of its gated net's bounding
+# box before it builds the tree. Run top_route_5 had placed u_status/u_rejected's
+# segment-3 gate at x 204 um, beside its enable logic, and so on north tap 3; the tree
+# builder then moved it to x 382 um, among its registers, and the tap-3 clock wire to
+# it ran 170 um (161 ps of slew at SS on its clock pin; the sign-off's clock slew
+# check failed at TT on 7 such pins). The gates are moved here first, so that each
+# goes to the tap over its registers. Gates behind gates move in the second pass
+# once their own gates have moved.
+foreach pass {1 2} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if { ![string match ICG* [[$inst getMaster] getName]] } {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    if { $gated == "NULL" } {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$gated getITerms] {
+      if { [$iterm isInputSignal] } {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+      }
+    }
+    if { $xs == {} } {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs] - [$box getDX]) / 2 }]
+    set y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys] - [$box getDY]) / 2 }]
+    if { abs($x - [$box xMin]) + abs($y - [$box yMin]) > [ord::microns_to_dbu 5.0] } {
+      $inst setLocation $x $y
+      incr moved
+    }
+  }
+  utl::info FLW 938 "Clock gate pass $pass: $moved gates moved to the middle of their registers."
+}
+# The tree builder's own legalization follows it.
+
 # Sort the loads: tile pins by index, registers and gates by the tile under or over them
 set tile_pins {}
 set north {}

@@ -29,11 +29,25 @@ foreach net [[ord::get_db_block] getNets] {
 # since its incremental routes stop on any overflow: run top_route_4 stopped there
 # (GRT-0116) at two gcells of one track in the north strip, which detailed routing
 # resolves. The same repair runs here with the overflow allowed.
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
+# Where TOP_MAX_WIRE_LENGTH is set, nets longer than that get repeaters whatever
+# their estimate says. The routed strip nets came out slower than their global
+# routes (run top_route_5: up to 436 ps at SS on a 126 um net behind a BUFx3, limit
+# 320 ps, on 39 pins). At 70 um (run top_route_6) the slew misses fell to 14 pins,
+# but the repeaters landed on chains that placement had already buffered: setup on
+# the settings broadcast fell to -70.7 ps and hold at FF to -44.4 ps on 37 scan
+# paths. The flow leaves it unset.
+proc top_repair_design { args } {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) {*}$args
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+if { [info exists ::env(TOP_MAX_WIRE_LENGTH)] } {
+  top_repair_design -max_wire_length $::env(TOP_MAX_WIRE_LENGTH)
+} else {
+  top_repair_design
+}
 
 report_register_taps
 foreach pass {2 3} {
@@ -62,6 +76,14 @@ source $::env(FLOW_SCRIPTS)/hold_fix.tcl
 detailed_placement
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
+
+# The hold buffers sit by their loads, and a load far from its driver left the long
+# wire on the driver's side: in run top_route_5 a u_config flop drove a hold buffer
+# 85 um away with 427 ps of slew at SS. Slew is repaired once more, never with the
+# wire length: with it, the detours of the incremental routes gave 501 more buffers in
+# 403 nets, and setup fell from +6.4 to -87.9 ps and hold from +14.7 to -26.3 ps on
+# the global routes (first try of run top_route_6).
+top_repair_design
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 write_guides $::env(RESULTS_DIR)/route.guide
