@@ -86,12 +86,21 @@ define write_views
 	$(call run,$(2),flow/scripts/write_liberty.tcl,views_ff) VIEW_STAGE=$(1) VIEW_CORNER=ff $(3)
 endef
 
-# The tile's views and sign-off take the closing ECO's layout.
+# The tile's views and sign-off take the closing ECO's layout. The views are written
+# only when that layout is newer: the top's flow depends on their dates, and a
+# target that wrote them on every call rebuilt the whole top each time that
+# make signoff reached it (seen on a clean checkout of commit 94b4cd9).
+TILE_VIEW_LIB = $(BUILD)/egid_tile/views/egid_tile_ff.lib
 tile-views: tile-eco
+	$(MAKE) --no-print-directory $(TILE_VIEW_LIB)
+
+$(TILE_VIEW_LIB): $(ECO)/6_final.gds
 	$(call write_views,6_final,egid_tile,$(view_sdc) RESULTS_DIR=$(ECO))
 
 tile-views-placed: tile-place
 	$(call write_views,3_place,egid_tile,$(view_sdc))
+	# These are not the routed views: the next tile-views writes those again.
+	touch -d @0 $(TILE_VIEW_LIB)
 
 # top
 # The landing checks synthesize the top against views of the placed tile.
@@ -159,7 +168,11 @@ $(TOP_ECO)/6_final.gds: $(BUILD)/egid/results/6_final.gds flow/scripts/top_eco.t
 
 # the copy's hand-off views, from the signed-off layout
 .PHONY: top-views
+TOP_VIEW_LIB = $(BUILD)/egid/views/egid_ff.lib
 top-views: top-final
+	$(MAKE) --no-print-directory $(TOP_VIEW_LIB)
+
+$(TOP_VIEW_LIB): $(TOP_LAYOUT)/6_final.gds
 	$(call write_views,6_final,egid,$(top_view_sdc) RESULTS_DIR=$(TOP_LAYOUT))
 
 # floorplan and scan checks
@@ -226,6 +239,12 @@ scan-shift-fail:
 	  $(ECO)/6_final.v > $(BUILD)/dft/bad/egid_tile.v
 	! SCAN_WORK=$(BUILD)/dft/shift_bad scripts/scan_shift.sh egid_tile $(BUILD)/dft/bad/egid_tile.v
 	grep -q "^MISMATCH chain" $(BUILD)/dft/shift_bad/shift.log
+# The trace must stop at a top scan_out gate whose B is not the scan enable.
+	perl -0pe 's/(\n AND2x2\w+ +scan_out_gate_0 +\([^;]*?\.B\()[^)]*\)/$${1}1'"'"'b1)/' \
+	  $(TOP_LAYOUT)/6_final.v > $(BUILD)/dft/bad/egid_gate.v
+	! SCAN_WORK=$(BUILD)/dft/shift_bad_gate scripts/scan_shift.sh egid \
+	  $(BUILD)/dft/bad/egid_gate.v $(ECO)/6_final.v > $(BUILD)/dft/bad/egid_gate.log 2>&1
+	grep -q "^ERROR: egid chain 0: 0 chain loads" $(BUILD)/dft/bad/egid_gate.log
 
 # flat timing and clock figures of the copy, from both levels' sign-off outputs
 TILE_SIGNOFF ?= $(BUILD)/signoff/egid_tile

@@ -47,6 +47,27 @@ class Module:
     def is_block(self, cell_name):
         return self.cells[cell_name]["type"] in self.design.modules
 
+    def is_scan_gate(self, cell_name, pin):
+        """An AND2 whose A takes the chain and whose B is the scan_en port: the top gates
+        each scan_out with the enable, and the gate passes the chain while shifting."""
+        cell = self.cells[cell_name]
+        if not re.match(r"^AND2x", cell["type"]) or pin != "A" or "scan_en" not in self.ports:
+            return False
+        # B back through buffers (the flow buffers the enable's tree) to the port
+        net = cell["connections"].get("B", [None])[0]
+        enable = self.ports["scan_en"]["bits"][0]
+        for _ in range(64):
+            if net == enable:
+                return True
+            driver = self.drivers.get(net)
+            if driver is None:
+                return False
+            driver_type = self.cells[driver[0]]["type"]
+            if not PASS_THROUGH.match(driver_type) or INVERTING.match(driver_type):
+                return False
+            net = self.cells[driver[0]]["connections"]["A"][0]
+        return False
+
     def chain_loads(self, bit):
         """Chain loads behind a net, through buffers and inverters, with their inversion."""
         found = []
@@ -67,6 +88,8 @@ class Module:
                         found.append((("block", cell_name, pin_index), inversion))
                 elif pin == "SI" and self.is_scan_flop(cell_name):
                     found.append((("flop", cell_name), inversion))
+                elif self.is_scan_gate(cell_name, pin):
+                    pending.append((self.cells[cell_name]["connections"]["Y"][0], inversion))
                 elif PASS_THROUGH.match(cell_type):
                     outputs = [p for p, d in self.cells[cell_name]["port_directions"].items()
                                if d == "output"]
