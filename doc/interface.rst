@@ -39,7 +39,7 @@ Port                             Dir   Width  Edge    Meaning
 ``east_in_*``, ``east_out_*``    both  58     east    the same groups for the eastern copy
 ``scan_en``                      in    1      north   scan shift enable
 ``scan_in``                      in    9      north   chains 0 to 7 (core), chain 8 (``pclk``), over tile 0
-``scan_out``                     out   9      north   over tile 11
+``scan_out``                     out   9      north   over tile 11; low while ``scan_en`` is low
 ================================ ===== ====== ======= =========================================================
 
 ``west_out_X`` faces ``east_in_X`` of the western copy and sits at the

@@ -460,4 +460,6 @@ from west to east, with ``scan_in`` at its north-west corner and
 passes through the twelve tiles in order and through part of the top's core
 flops, and a ninth chain carries the ``pclk`` flops. No chain mixes clocks
 or ends on a synchronizer's first stage. The RTL declares the scan ports
-(outputs tied low), and they are stitched after placement.
+(outputs tied low), and they are stitched after placement. At the top each
+``scan_out`` port takes its chain through an AND with ``scan_en``, so that it
+stays low in functional mode, as the RTL ties it.

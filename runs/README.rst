@@ -39,6 +39,8 @@ top_eco_2                 top     ECO         n/a          n/a       n/a       n
 top_route_4               top     sign-off    -31.4        -98.7     -51.3     0      0        n/a   11,953 own  slew limit at tile pins, 21 M8 pairs, BUFx4 pads
 top_eco_3                 top     ECO         -273.4       n/a       -42.5     n/a    0        n/a   n/a         clock drivers upsized, 1,103 nets rerouted; not used
 top_route_5               top     sign-off    -24.0        -34.2     +7.8      0      0        n/a   11,949 own  hold fix from the startpoint (was skipping all)
+top_route_6               top     sign-off    -70.7        -466.1    -44.4     0      0        n/a   n/a         clock gates moved, 70 um wires; not used
+top_route_7               top     sign-off    -26.1        -86.0     -0.3      0      0        n/a   11,792 own  top_route_6 without the wire length
 ========================= ======= =========== ============ ========= ========= ====== ======== ===== =========== ===============================
 
 Cells are placed standard cells without taps. Utilization counts cells and

@@ -413,3 +413,107 @@ floorplan figures, the two-copy run (+259.7 ps setup, +167.9 ps hold) and
 the scan shift through all nine chains pass, and shift mode meets setup and
 hold flat (+7.8 ps at FF). The four-state run on the netlists still sees
 scan_out unknown after reset in functional mode.
+
+top_route_6
+-----------
+
+Flow of commit 2b4667f with TOP_MAX_WIRE_LENGTH = 70, from global
+placement on the synthesis and floorplan of top_route_5, with four changes:
+
+- The tree builder moves each clock gate to the middle of its gated
+  registers (u_status/u_rejected's segment-3 gate went from x 204 um to
+  382 um in top_route_5), after top_clock.tcl had put it on the register tap
+  of the tile under its placed position, so its clock wire ran 170 um.
+  top_clock.tcl now moves the 23 gates there first (FLW-0938), and each
+  gate goes to the tap over its registers.
+- After the tree, clock pins over 35 um from their net's driver get a
+  BUFx4 of their own among them (clock_far_sinks.tcl; 5 buffers, on the
+  u_config status-clock leaves and one south-tap leaf).
+- Each scan_out port takes its chain through an AND2 with scan_en in place
+  of a buffer, so that it is low in functional mode, as the RTL ties it.
+- After global routing, repair_design ran with a maximum wire length of
+  70 um (941 buffers in 636 nets), and once more after the hold fix without
+  it (23 buffers in 16 nets). A first try with the length in both passes
+  added 501 buffers in the second and read setup -87.9 ps and hold
+  -26.3 ps on the global routes; it was stopped in detailed routing.
+
+Detailed routing reached 0 violations. ``signoff run signoff/egid.toml``
+(not recorded)::
+
+    setup/func/SS   -70.7 ps, u_config/applied[11] to tile 0's cfg_shape_k[1]; 20 of 7665 endpoints, TNS -466.1 ps
+    hold/func/FF    -44.4 ps, u_config/committed[38] QN to u_config/status[108] SI; 37 of 7596 endpoints
+    hold/func/TT    -24.4 ps, 21 endpoints; SS -3.3 ps, 1 endpoint
+    clocks slew/TT  65.8 ps at u_config/gen_segment[0].segment[15] CLK, 1 of 1766 pins over 60 ps
+    slew/func/SS    14 pins over 320 ps, worst u_config/committed[50] SI 472.7 ps
+    equiv, rtl      pass, with the tiles' scan_in pins held at 0 beside scan_en
+
+The clock changes did what they were for (7 clock pins over the limit down
+to 1, 99.1 ps down to 65.8 ps), and the wire length took the slew misses
+from 39 pins to 14. But its repeaters landed on broadcast chains that
+placement had already buffered (the settings path to tile 0 now passes 5
+placement buffers and 3 wire repeaters), and the hold fix, which ran on the
+global routes between the two repairs, left 37 scan paths of u_config short
+at FF once routed. The wire length is therefore left unset in the flow.
+
+top_route_7
+-----------
+
+Flow of commit 2b4667f, that is top_route_6 without the wire length, from
+the tree of top_route_6 (same placement, clock gates, far-pin buffers and
+scan_out gates). After global routing repair_design
+added 187 buffers in 98 nets, the hold fix 159 buffers on 116 pins, and the
+slew repair after it 57 buffers in 35 nets; the estimate then read setup
+-39.3 ps and hold +14.3 ps. Detailed routing reached 0 violations.
+
+``signoff run signoff/egid.toml --record`` (SIGNOFF OPEN, every miss on the
+pending list; the report quotes the pending rows of top_route_5, which were
+updated after the run)::
+
+    setup/func/SS   -26.1 ps, u_rho/group[5] to u_rho/total[16] D; 5 of 7665 endpoints, TNS -86.0 ps
+    hold/func/FF    -0.3 ps, u_config/applied[64] QN to u_status/u_crossings/gen_segment[3].value[0] SI; 1 of 7596
+    hold SS, TT     pass in both modes
+    clocks slew/TT  67.9 ps at u_config/gen_segment[0].segment[15] CLK, 1 of 1766 pins over 60 ps
+    slew/func/SS    4 pins over 320 ps, worst u_config/status[8] SI 348.0 ps; TT and FF pass
+    port_buffers    125 ports: 116 halo inputs (planned) and the 9 scan_out ports on their AND gates
+    equiv, rtl      pass (4,248 macro inputs; 1,770 RTL registers), tile scan_in pins held at 0
+    drc             0 markers
+    ir              VDD 1.14%, VSS 0.85%
+
+Port skew, crossings, gatesim, lvs, mutants (90%, control 95%), coverage
+(100% lines, 99.6% branches), power (53.8 mW), sdc and routing pass.
+Against top_route_5 the clock-pin misses fell from 7 pins to 1 (99.1 ps to
+67.9 ps) and the slew misses from 39 pins to 4; setup is 2 ps worse and
+one hold path misses by 0.3 ps. The buffer after each scan_out gate is
+missing: the scan stitch puts the AND gate in the buffer's place.
+
+Own checks on this run:
+
+- Flat timing (sign-off netlists and parasitics of tile_eco_3 and this
+  run): setup -33.6 ps at SS (u_rho/rho_value[8] to tile 0's
+  u_track_match/rho[8]), hold +26.7 ps at SS and -0.3 ps at FF (the
+  sign-off's path); shift mode meets setup at SS and FF and hold at SS, and
+  misses hold at FF by the same 0.3 ps.
+- Clock figures, flat: clk_core insertion 510.5 ps, skew 108.3 ps at SS
+  (limit 100 ps) and 78.6 ps at FF; pclk skew 177.5 ps at SS and 110.5 ps
+  at FF, since the u_config status registers behind the far-pin buffers
+  now come last; halo port window 44.6 ps at SS and 35.6 ps at FF. Tile 4's
+  mean lies 25.1 ps before the copy's at SS (limit 25 ps): the routed trunk
+  brings the east tiles' clock pins up to 50 ps after the west ones (242 to
+  292 ps at SS, against 244 to 265 ps in top_route_5), mostly on the root's
+  east wire (slew 134 ps at clk_trunk_repeat_e, 85 ps before).
+- Four-state on the routed netlists passes: scan_out is low in functional
+  mode, and every control output is known after reset.
+- The scan shift through all nine chains passes, with the chain tracer
+  passing each scan_out gate whose B comes from scan_en (it stops at one
+  tied to 1, as ``make scan-shift-fail`` shows). Floorplan figures and the
+  two-copy run (+258.1 ps setup, +153.1 ps hold) pass.
+
+A clean clone of commit 94b4cd9 built with ``make signoff NUM_CORES=8``
+gave the tile bit for bit (LEF, Liberty at SS, TT and FF, and netlist equal
+by checksum; strmcmp found no difference between the GDS files), and its
+sign-off ended SIGNOFF PASS with every recorded figure matched. The top was
+routed to GDS there too; then the target started the top again from
+synthesis, because tile-views wrote the tile's views on every call and the
+top's flow took the newer views for a change. It was stopped there. The
+views are now written only when their layout is newer; ``make signoff``
+has not been run end to end since.
