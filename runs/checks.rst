@@ -2,30 +2,40 @@ Own checks
 ==========
 
 These are the project's scripts for what the sign-off command does not
-measure. Each was seen to fail on a bad input when it was written.
+measure. Each was seen to fail on a bad input when it was written. The
+results are those on run top_route_7 (commit 2b4667f) with the tile of run
+tile_eco_3.
 
 ========================= ============================== ============================== =========================
 Check                     Input                          Result                         Bad input, seen to fail
 ========================= ============================== ============================== =========================
 scan shift, tile          routed tile netlist            PASS, 8 chains (503 or 504     SE of one flop tied low:
-                          (tile_route_1)                 flops), 384 bits a chain,      174 mismatches on chain 1
-                                                         no mismatch
-scan shift, copy          routed top netlist             not run: the top is not        as above
-                                                         routed yet
+                          (tile_eco_3)                   flops), 384 bits a chain,      mismatches on that chain
+                                                         no mismatch                    (make scan-shift-fail)
+scan shift, copy          routed top and tile netlists   PASS, 9 chains through the     scan_out gate 0 with B
+                                                         tiles, no mismatch             tied high: the chain
+                                                                                        trace stops at it
 four-state power-up       copy RTL, Icarus               PASS, no unknown control       phase reset removed from
                                                          output after reset (397 core   a copy of egid_timing:
                                                          cycles, 31 pclk edges)         cand_valid unknown
-four-state, netlists      routed netlists                not run: needs the top         as above
-flat timing, clock        both levels' sign-off outputs  not run: needs the top's       clock buffer slowed by
-figures                                                  sign-off run                   200 ps: tile mean +126 ps
-floorplan figures         both routed databases          not run: needs the top         tile moved 6 um: channels
-                                                                                        10 and -2 um
-two-copy timing           the copy's views               on views of the top at the     one halo arc 1 ns slower:
-                                                         tree (placement parasitics):   setup -904 ps
-                                                         setup +146 ps, hold +173 ps;
-                                                         not run on routed views
+four-state, netlists      routed netlists                PASS (scan_out gated low in    as above
+                                                         functional mode)
+flat timing               both levels' sign-off outputs  FAIL: func setup -33.6 ps at   clock buffer slowed by
+                                                         SS, hold -0.3 ps at FF (func   200 ps: tile mean +126 ps
+                                                         and shift); shift setup and
+                                                         SS hold pass
+clock figures             both levels' sign-off outputs  FAIL: clk_core skew 108.3 ps   as above
+                                                         at SS (78.6 at FF), pclk skew
+                                                         177.5 ps, tile 4 mean 25.1 ps
+                                                         off; insertion 510.5 ps and
+                                                         halo window 44.6 ps pass
+floorplan figures         both routed databases          PASS (outline 3.84:1, SLVT     tile moved 6 um: channels
+                                                         19.5% of the copy)             10 and -2 um
+two-copy timing           the copy's routed views        PASS, setup +258.1 ps, hold    one halo arc 1 ns slower:
+                                                         +153.1 ps                      setup -904 ps
 ========================= ============================== ============================== =========================
 
-The scan shift and four-state figures come from ``scripts/scan_shift.sh
-egid_tile build/egid_tile/results/6_final.v`` and ``scripts/four_state.sh
-rtl`` at commit f43d37b.
+The figures come from ``make scan-shift``, ``make four-state``, ``make
+flat-timing``, ``make floorplan-figures`` and ``make two-copy`` on the
+build of run top_route_7; the bad inputs from ``make scan-shift-fail`` and
+the runs that wrote each check.
