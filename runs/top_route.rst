@@ -517,3 +517,36 @@ synthesis, because tile-views wrote the tile's views on every call and the
 top's flow took the newer views for a change. It was stopped there. The
 views are now written only when their layout is newer; ``make signoff``
 has not been run end to end since.
+
+top_grt_5 and top_grt_6
+-----------------------
+
+Two trials from the floorplan of top_route_7, in a scratch folder, to bring
+the rho unit's back end (u_rho/total, crossing_sum, times_*, rho_value, the
+sequencing flags, both clock gates and the unit's combinational cells in
+their fan-in: 1,069 cells, 139 um2) from x 405 to 501 um, where
+top_route_7's placement put it, to the copy's middle (x 322.6 um). In
+top_route_7 group 0 (near x 130 um) reached u_rho/total through 240 ps of
+buffered wire, and rho_value reached tile 0 from x 405 to 439 um.
+
+- top_grt_5: the back end as a placement group with an exclusive region.
+  Held to the north strip (x 285 to 360 um), global placement counted the
+  tiles' area into the region's (GPL-0302, target density -0.02) and
+  diverged (GPL-0305). Over the whole core height it placed, but pushed
+  both strips' other cells aside; the tree step added 32 far-pin buffers
+  (5 in top_route_7) and read -13.9 ps setup and +5.9 ps hold after repair
+  (top_route_7: +12.3 and +14.7 ps). Global routing was still removing
+  overflow after 60 extra iterations (12 in top_route_7) and was stopped.
+- top_grt_6: a first, wirelength-driven global placement, then the back end
+  moved by one offset to the middle (x 275 to 364 um) and held (FIRM) while
+  the flow's placement placed the rest; u_config then lay on both sides of
+  it. The tree step added 34 far-pin buffers and read +10.7 ps setup and
+  +4.6 ps hold; global routing was still removing overflow after 78 extra
+  iterations (20 minutes) on the clock nets of the middle tap
+  (clk_north_tap_6), and was stopped.
+
+Neither reached detailed routing, and the flow keeps the placer's choice.
+The middle of the north strip holds the trunk's root and the control and
+settings logic; moving the rho back end there needs room made for it
+first (the strip's height or the control's place), which these trials did
+not try.

@@ -149,4 +149,14 @@ for { set pass 0 } { $pass < 4 } { incr pass } {
   }
 }
 report_register_taps
+
+# pclk has no tile below it: its branches are padded towards its latest register.
+for { set pass 0 } { $pass < 4 } { incr pass } {
+  set added [balance_clock pclk $pass]
+  detailed_placement
+  estimate_parasitics -placement
+  if { $added == 0 } {
+    break
+  }
+}
 utl::info FLW 947 "Inserted $::balance_pads clock balance buffers."

@@ -287,3 +287,46 @@ proc report_register_taps { } {
     }
   }
 }
+
+# One pass over the tree of a clock that has no tile below it (pclk): every branch
+# whose registers all arrive at least one pad before the clock's latest register is
+# padded towards it. Returns the number of pads added.
+# The tree builder's pclk tree and the far-pin buffers after it (clock_far_sinks.tcl)
+# left the status registers up to 177.5 ps after u_apb's in run top_route_7 (flat,
+# SS; the architecture allows 100 ps of skew).
+proc balance_clock { clock_net pass } {
+  regexp {([0-9]+)$} $pass -> pass
+  set step [lindex {30.0 24.0 20.0 18.0} [expr { min($pass, 3) }]]
+  set root [[ord::get_db_block] findNet $clock_net]
+  if { $root == "NULL" } {
+    utl::error FLW 969 "No clock net $clock_net."
+  }
+  set children {}
+  set sinks {}
+  clock_tree_below $root children sinks
+  set nets [dict create [$root getName] $root]
+  dict for {name kids} $children {
+    foreach kid $kids {
+      dict set nets [$kid getName] $kid
+    }
+  }
+  set arrivals {}
+  dict for {name regs} $sinks {
+    foreach reg $regs {
+      dict set arrivals $reg [late_arrival $reg]
+    }
+  }
+  if { [dict size $arrivals] == 0 } {
+    utl::error FLW 970 "No registers on clock $clock_net."
+  }
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set deficits {}
+  dict for {reg time} $arrivals {
+    dict set deficits $reg [expr { $target - $time }]
+  }
+  set added [pad_down [$root getName] $nets $children $sinks $deficits $step 0.0]
+  set times [dict values $arrivals]
+  utl::info FLW 971 [format "%s pass %d: registers from %.1f to %.1f ps, %d pads." $clock_net $pass \
+    [tcl::mathfunc::min {*}$times] $target $added]
+  return $added
+}

@@ -317,12 +317,15 @@ if { $port_buffer == "NULL" } {
 # last flop of each chain at the port, a data register without reset, and the
 # four-state simulation of run top_route_5 saw scan_out unknown after reset. Where
 # SCAN_OUT_GATE is set, each port takes the chain through an AND with the scan
-# enable instead of a buffer, so that it is low outside scan shift, as in the RTL.
+# enable ahead of its buffer, so that it is low outside scan shift, as in the RTL.
+# The buffer stays between gate and port: with the gate driving the port (run
+# top_route_7), sign-off counted the 9 scan_out ports as unbuffered.
 set port_gate_net "NULL"
+set port_gate "NULL"
 set port_cell_name scan_out_buffer
 if { [info exists ::env(SCAN_OUT_GATE)] } {
-  set port_buffer [[ord::get_db] findMaster AND2x2_ASAP7_75t_$flavor]
-  if { $port_buffer == "NULL" } {
+  set port_gate [[ord::get_db] findMaster AND2x2_ASAP7_75t_$flavor]
+  if { $port_gate == "NULL" } {
     utl::error FLW 957 "No AND2x2 of flavor {$flavor} for the scan_out ports."
   }
   set gate_port [$block findBTerm $::env(SCAN_OUT_GATE)]
@@ -330,7 +333,6 @@ if { [info exists ::env(SCAN_OUT_GATE)] } {
     utl::error FLW 958 "No net on the port $::env(SCAN_OUT_GATE) for the scan_out gates."
   }
   set port_gate_net [$gate_port getNet]
-  set port_cell_name scan_out_gate
 }
 set core [$block getCoreArea]
 
@@ -373,10 +375,16 @@ foreach chain $chains {
   lappend released [$scan_out getNet]
   $scan_out disconnect
   set buffer [odb::dbInst_create $block $port_buffer "${port_cell_name}_$index"]
-  [$buffer findITerm A] connect $source
-  if { $port_gate_net != "NULL" } {
-    [$buffer findITerm B] connect $port_gate_net
+  set placed [list $buffer]
+  if { $port_gate != "NULL" } {
+    set gate [odb::dbInst_create $block $port_gate "scan_out_gate_$index"]
+    [$gate findITerm A] connect $source
+    [$gate findITerm B] connect $port_gate_net
+    set source [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm Y] connect $source
+    lappend placed $gate
   }
+  [$buffer findITerm A] connect $source
   set port_net [odb::dbNet_create $block "scan_out_port_$index"]
   [$buffer findITerm Y] connect $port_net
   $scan_out connect $port_net
@@ -387,8 +395,10 @@ foreach chain $chains {
   set y [expr { ([$port_box yMin] + [$port_box yMax] - [$port_buffer getHeight]) / 2 }]
   set x [expr { min(max($x, [$core xMin]), [$core xMax] - [$port_buffer getWidth]) }]
   set y [expr { min(max($y, [$core yMin]), [$core yMax] - [$port_buffer getHeight]) }]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
+  foreach cell $placed {
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+  }
   incr index
 }
 global_connect
@@ -415,8 +425,28 @@ foreach net [lsort -unique $released] {
 
 # Chain check
 # Each chain is walked again from its port through the netlist, and every net on the way
-# must hold exactly one chain load. The input of a cell whose Y drives a scan_out port
-# counts as one, so the walk passes the port buffer.
+# must hold exactly one chain load. The input of a cell whose Y drives a scan_out port,
+# directly or through the port buffer, counts as one, so the walk passes the scan_out
+# gate and the port buffer.
+proc drives_scan_out { inst depth } {
+  set output [$inst findITerm Y]
+  if { $output == "NULL" || [$output getNet] == "NULL" } {
+    return 0
+  }
+  foreach bterm [[$output getNet] getBTerms] {
+    if { [string match {scan_out\[*\]} [$bterm getName]] } {
+      return 1
+    }
+  }
+  if { $depth > 0 } {
+    foreach iterm [[$output getNet] getITerms] {
+      if { [$iterm isInputSignal] && [drives_scan_out [$iterm getInst] [expr { $depth - 1 }]] } {
+        return 1
+      }
+    }
+  }
+  return 0
+}
 proc chain_loads { net } {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -427,12 +457,8 @@ proc chain_loads { net } {
       lappend loads $iterm
     } elseif { [$master isBlock] && [string match {scan_in\[*\]} $pin] } {
       lappend loads $iterm
-    } elseif { [$iterm isInputSignal] && $output != "NULL" && [$output getNet] != "NULL" } {
-      foreach bterm [[$output getNet] getBTerms] {
-        if { [string match {scan_out\[*\]} [$bterm getName]] } {
-          lappend loads $iterm
-        }
-      }
+    } elseif { [$iterm isInputSignal] && [drives_scan_out [$iterm getInst] 1] } {
+      lappend loads $iterm
     }
   }
   foreach bterm [$net getBTerms] {
@@ -544,8 +570,13 @@ for { set index 0 } { $index < $chain_count } { incr index } {
   if { $pins ne [list "${port_cell_name}_$index/Y"] || [llength [$net getBTerms]] != 1 } {
     utl::error FLW 948 "scan_out\[$index\] is on [$net getName] with {$pins}, expected ${port_cell_name}_$index/Y alone."
   }
-  if { $port_gate_net != "NULL" && [[[$block findInst "${port_cell_name}_$index"] findITerm B] getNet] != $port_gate_net } {
-    utl::error FLW 939 "${port_cell_name}_$index is not gated by $::env(SCAN_OUT_GATE)."
+  if { $port_gate_net != "NULL" } {
+    set gate [$block findInst "scan_out_gate_$index"]
+    set gated [[[$block findInst "${port_cell_name}_$index"] findITerm A] getNet]
+    if { $gate == "NULL" || [[$gate findITerm B] getNet] != $port_gate_net
+         || [[$gate findITerm Y] getNet] != $gated || [llength [$gated getITerms]] != 2 } {
+      utl::error FLW 939 "${port_cell_name}_$index is not fed by scan_out_gate_$index gated by $::env(SCAN_OUT_GATE) alone."
+    }
   }
 }
 

@@ -53,6 +53,7 @@ report_register_taps
 foreach pass {2 3} {
   global_route -start_incremental
   set added [balance_registers grt$pass]
+  incr added [balance_clock pclk grt$pass]
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing

@@ -130,7 +130,8 @@ pin).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS (several
 hours on 8 cores), runs the sign-off command on each and then the project's
-own checks. A stage reruns when its sources' content changes
+own checks. The tile's sign-off runs beside the top's flow, and the own
+checks two at a time after the top's sign-off. A stage reruns when its sources' content changes
 (`scripts/content_stamps.py`), so a kept build folder is reused.
 
 | Target | Does |
