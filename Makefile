@@ -67,7 +67,11 @@ eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 tile-eco: tile-final
 	$(MAKE) --no-print-directory $(ECO)/6_final.gds
 
-$(ECO)/6_final.gds: $(BUILD)/egid_tile/results/6_final.gds flow/scripts/eco.tcl flow/scripts/hold_fix.tcl
+# The flow's finish merges the GDS again on every call (its merge rule has a phony
+# prerequisite), so the closing ECO and the top's views follow the routed database,
+# which the merge leaves alone. On the GDS, each make call ran the ECO again, and
+# the new tile views then sent the top back to synthesis.
+$(ECO)/6_final.gds: $(BUILD)/egid_tile/results/6_final.odb flow/scripts/eco.tcl flow/scripts/hold_fix.tcl
 	rm -rf $(ECO)
 	mkdir -p $(ECO)
 	cp $(BUILD)/egid_tile/results/6_final.odb $(BUILD)/egid_tile/results/6_final.sdc \
@@ -157,7 +161,7 @@ top_eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 top-eco: top-final
 	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/6_final.gds: $(BUILD)/egid/results/6_final.gds flow/scripts/top_eco.tcl flow/scripts/hold_fix.tcl
+$(TOP_ECO)/6_final.gds: $(BUILD)/egid/results/6_final.odb flow/scripts/top_eco.tcl flow/scripts/hold_fix.tcl
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)
 	cp $(BUILD)/egid/results/6_final.odb $(BUILD)/egid/results/6_final.sdc \
@@ -172,7 +176,7 @@ TOP_VIEW_LIB = $(BUILD)/egid/views/egid_ff.lib
 top-views: top-final
 	$(MAKE) --no-print-directory $(TOP_VIEW_LIB)
 
-$(TOP_VIEW_LIB): $(TOP_LAYOUT)/6_final.gds
+$(TOP_VIEW_LIB): $(TOP_LAYOUT)/6_final.odb
 	$(call write_views,6_final,egid,$(top_view_sdc) RESULTS_DIR=$(TOP_LAYOUT))
 
 # floorplan and scan checks

@@ -41,6 +41,8 @@ top_eco_3                 top     ECO         -273.4       n/a       -42.5     n
 top_route_5               top     sign-off    -24.0        -34.2     +7.8      0      0        n/a   11,949 own  hold fix from the startpoint (was skipping all)
 top_route_6               top     sign-off    -70.7        -466.1    -44.4     0      0        n/a   n/a         clock gates moved, 70 um wires; not used
 top_route_7               top     sign-off    -26.1        -86.0     -0.3      0      0        n/a   11,792 own  top_route_6 without the wire length
+top_grt_5                 top     clock tree  -13.9        n/a       +5.9      >0     n/a      n/a   n/a         rho back end in a region; GRT stopped
+top_grt_6                 top     clock tree  +10.7        n/a       +4.6      >0     n/a      n/a   n/a         rho back end held mid-strip; GRT stopped
 ========================= ======= =========== ============ ========= ========= ====== ======== ===== =========== ===============================
 
 Cells are placed standard cells without taps. Utilization counts cells and
