@@ -3,11 +3,15 @@ BUILD := $(CURDIR)/build
 NUM_CORES ?= 8
 ORFS_ARGS ?=
 
+# The flow runs one step at a time (-j1), also under make signoff's -j2: its floorplan
+# rules name 2_1_floorplan.sdc without a rule of its own, and in parallel make
+# stopped there ("No rule to make target").
+
 # The platform's list overrides any design setting, so the list is given here.
 # DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
 
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/$(1) \
   RESULTS_DIR=$(BUILD)/$(1)/results \
@@ -58,7 +62,7 @@ tile-final: tile-route
 # Closing ECO on the routed tile, in a folder of its own: hold, slew and scan_out port
 # buffers, then the touched nets routed again and the layout streamed out.
 ECO = $(BUILD)/egid_tile/eco
-eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+eco_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/egid_tile/config.mk \
   WORK_HOME=$(ECO) RESULTS_DIR=$(ECO) LOG_DIR=$(ECO)/logs REPORTS_DIR=$(ECO)/reports \
   OBJECTS_DIR=$(BUILD)/egid_tile/objects NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
@@ -152,7 +156,7 @@ images: top-final tile-eco
 # Closing ECO on the routed top, in a folder of its own: slew and hold repair on the
 # routed database, then the layout streamed out with the tiles.
 TOP_ECO = $(BUILD)/egid/eco
-top_eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+top_eco_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/egid/config.mk \
   WORK_HOME=$(BUILD)/egid RESULTS_DIR=$(TOP_ECO) LOG_DIR=$(TOP_ECO)/logs REPORTS_DIR=$(TOP_ECO)/reports \
   OBJECTS_DIR=$(BUILD)/egid/objects NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
