@@ -297,8 +297,9 @@ four-state:
 
 # Full sign-off from a clean checkout: both levels to GDS, the command on each level,
 # then the project's own checks. Every step runs even when an earlier one fails, and
-# the target fails if any did. The tile's sign-off runs beside the top's flow, and the
-# own checks, which read both sign-offs' parasitics, two at a time after the top's.
+# the target fails if any did. The tile's sign-off runs beside the top's flow, once
+# (the top's sign-off reads its report), and the own checks, which read both
+# sign-offs' parasitics, two at a time after the top's.
 .PHONY: signoff signoff-tile signoff-top
 signoff-tile: tile-views
 	signoff run signoff/egid_tile.toml -D layout=build/egid_tile/eco --out $(BUILD)/signoff/egid_tile
@@ -309,6 +310,6 @@ signoff-top: top-views signoff-tile
 signoff: tile-eco
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-tile top-final || status=1; \
-	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory -o signoff-tile signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k -j2 flat-timing floorplan-figures scan-shift four-state two-copy || status=1; \
 	exit $$status

@@ -43,6 +43,7 @@ top_route_6               top     sign-off    -70.7        -466.1    -44.4     0
 top_route_7               top     sign-off    -26.1        -86.0     -0.3      0      0        n/a   11,792 own  top_route_6 without the wire length
 top_grt_5                 top     clock tree  -13.9        n/a       +5.9      >0     n/a      n/a   n/a         rho back end in a region; GRT stopped
 top_grt_6                 top     clock tree  +10.7        n/a       +4.6      >0     n/a      n/a   n/a         rho back end held mid-strip; GRT stopped
+top_route_8               top     sign-off    -33.6        -83.8     +9.6      0      0        n/a   11,958 own  scan_out buffers, pclk padded
 ========================= ======= =========== ============ ========= ========= ====== ======== ===== =========== ===============================
 
 Cells are placed standard cells without taps. Utilization counts cells and

@@ -3,7 +3,7 @@ Own checks
 
 These are the project's scripts for what the sign-off command does not
 measure. Each was seen to fail on a bad input when it was written. The
-results are those on run top_route_7 (commit 2b4667f) with the tile of run
+results are those on run top_route_8 (commit a633fe4) with the tile of run
 tile_eco_3.
 
 ========================= ============================== ============================== =========================
@@ -20,22 +20,23 @@ four-state power-up       copy RTL, Icarus               PASS, no unknown contro
                                                          cycles, 31 pclk edges)         cand_valid unknown
 four-state, netlists      routed netlists                PASS (scan_out gated low in    as above
                                                          functional mode)
-flat timing               both levels' sign-off outputs  FAIL: func setup -33.6 ps at   clock buffer slowed by
-                                                         SS, hold -0.3 ps at FF (func   200 ps: tile mean +126 ps
-                                                         and shift); shift setup and
-                                                         SS hold pass
-clock figures             both levels' sign-off outputs  FAIL: clk_core skew 108.3 ps   as above
-                                                         at SS (78.6 at FF), pclk skew
-                                                         177.5 ps, tile 4 mean 25.1 ps
-                                                         off; insertion 510.5 ps and
-                                                         halo window 44.6 ps pass
+flat timing               both levels' sign-off outputs  FAIL: func setup -56.3 ps at   clock buffer slowed by
+                                                         SS (rho into tile 0); hold     200 ps: tile mean +126 ps
+                                                         +26.4 ps at SS, +9.6 ps at
+                                                         FF; shift mode passes
+clock figures             both levels' sign-off outputs  FAIL: clk_core skew 107.8 ps   as above
+                                                         at SS (68.8 at FF), pclk skew
+                                                         124.7 ps at SS (75.5 at FF);
+                                                         insertion 524.9 ps, tile
+                                                         means within 20.5 ps and halo
+                                                         window 34.1 ps pass
 floorplan figures         both routed databases          PASS (outline 3.84:1, SLVT     tile moved 6 um: channels
                                                          19.5% of the copy)             10 and -2 um
-two-copy timing           the copy's routed views        PASS, setup +258.1 ps, hold    one halo arc 1 ns slower:
-                                                         +153.1 ps                      setup -904 ps
+two-copy timing           the copy's routed views        PASS, setup +260.3 ps, hold    one halo arc 1 ns slower:
+                                                         +162.4 ps                      setup -904 ps
 ========================= ============================== ============================== =========================
 
 The figures come from ``make scan-shift``, ``make four-state``, ``make
 flat-timing``, ``make floorplan-figures`` and ``make two-copy`` on the
-build of run top_route_7; the bad inputs from ``make scan-shift-fail`` and
+build of run top_route_8; the bad inputs from ``make scan-shift-fail`` and
 the runs that wrote each check.

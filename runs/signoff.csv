@@ -1,19 +1,19 @@
 name,figure,value
 egid,bench_crossing_interval_cycles,26
 egid,bench_latency_cycles,66
-egid,cell_area_um2,1687.26
+egid,cell_area_um2,1704.26
 egid,core_area_um2,107813
 egid,die_area_um2,108303
 egid,excepted_endpoints,808
 egid,exceptions,14
-egid,hold_slack_ns,-0.000337
+egid,hold_slack_ns,0.009583
 egid,max_delays_ns,0.943
 egid,period_ns,0.943
-egid,power_mw,53.7722
-egid,setup_slack_ns,-0.026106
+egid,power_mw,53.7761
+egid,setup_slack_ns,-0.033639
 egid,synth_cells,6020
 egid,timed_endpoints,15737
-egid,wire_length_um,212201
+egid,wire_length_um,211859
 egid_tile,bench_crossing_interval_cycles,26
 egid_tile,bench_latency_cycles,66
 egid_tile,cell_area_um2,4857.4

@@ -550,3 +550,67 @@ The middle of the north strip holds the trunk's root and the control and
 settings logic; moving the rho back end there needs room made for it
 first (the strip's height or the control's place), which these trials did
 not try.
+
+top_route_8
+-----------
+
+Flow of commit a633fe4 (unchanged for the top's flow up to 774fd4b), from
+global placement on the floorplan of top_route_7, on the tile views of
+tile_eco_3, at NUM_CORES = 8. Two changes:
+
+- Each scan_out port has a BUFx2 after its scan_en gate, as the ports of
+  the tile have after their last flop.
+- pclk, which has no tile below it, is padded towards its latest register
+  as the register taps of clk_core are (clock_balance.tcl, and again on
+  the global routes in top_post_grt.tcl). After the tree its registers
+  spread from 145.2 to 285.3 ps on the placement estimate; 35 pads took the
+  spread to 63.5 ps, and 43 more went in on the global routes.
+
+The tree step read setup +10.6 ps and hold +14.9 ps. After global routing
+repair_design added 198 buffers in 105 nets, the hold fix 209 buffers on
+165 pins, the slew repair 69 buffers in 44 nets; the estimate then read
+setup -42.1 ps and hold +13.0 ps. Detailed routing reached 0 violations.
+
+``signoff run signoff/egid.toml --record`` (SIGNOFF OPEN, every miss on
+the pending list)::
+
+    setup/func/SS   -33.6 ps, u_rho/rho_value[11] to tile 0's rho_value[11]; 7 of 7665 endpoints, TNS -83.8 ps
+                    also u_reset/core_rst_n to a u_status clock gate's ENA -18.6 ps, u_rho/group[3] to total[16] -9.5 ps
+    hold            pass at SS, TT and FF in both modes (FF +9.6 ps, u_tracks/track[13] to tile_data[13])
+    clocks slew/TT  72.1 ps at u_config/status[23] CLK, 7 of 1766 pins over 60 ps
+    slew/func/SS    5 pins over 320 ps, worst u_config/status[8] SI 372.2 ps
+    port_buffers    116 ports: the halo inputs (planned); the scan_out ports now have their buffers
+    equiv, rtl      pass
+    drc             0 markers
+    ir              VDD 1.06%, VSS 0.84%
+
+Port skew, crossings, gatesim, lvs, mutants (90%, control 95%), coverage
+(100% lines, 99.6% branches), power (53.8 mW), sdc and routing pass; 11,958
+placed cells besides the tiles. Against top_route_7 the hold miss and the
+9 scan_out ports are gone, pclk's skew fell, and the clock-pin misses rose
+from 1 pin to 7: six are u_config status registers on a pclk pad
+(clk_pad_162, 6 loads) that the padding put at its net's driver, so that
+the pad drives the whole wire to registers spread along the strip; the
+seventh is the clk_core pin of top_route_7 (69.4 ps). Setup moved between
+paths: group to total improved from -26.1 to -9.5 ps, the rho broadcast to
+tile 0 fell from -9.6 to -33.6 ps.
+
+Own checks on this run:
+
+- Flat timing (sign-off netlists and parasitics of tile_eco_3 and this
+  run): setup -56.3 ps at SS on the same rho path into tile 0's
+  u_track_match/rho[11]: flat timing reads 22.7 ps more than the tile's
+  Liberty view on this path (24 ps in top_route_7); hold +26.4 ps at SS and
+  +9.6 ps at FF; shift mode passes at SS and FF.
+- Clock figures, flat: clk_core insertion 524.9 ps, skew 107.8 ps at SS
+  (limit 100 ps) and 68.8 ps at FF; pclk skew 124.7 ps at SS (177.5 ps in
+  top_route_7) and 75.5 ps at FF (passes; 110.5 ps before); every tile's
+  mean within 20.5 ps of the copy's (tile 4; 25.1 ps before, limit 25 ps);
+  halo port window 34.1 ps at SS.
+- Floorplan figures and the two-copy run (+260.3 ps setup, +162.4 ps hold)
+  pass.
+- The scan shift through all nine chains of the copy and all eight of the
+  tile passes; the chain tracer passes each scan_out gate and the buffer
+  after it, and still stops at a gate whose B is tied high (``make
+  scan-shift-fail`` on this run). The four-state run passes on the RTL
+  and on the routed netlists.

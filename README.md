@@ -7,33 +7,33 @@ copy covers 20 eta by 60 phi crystals with twelve identical hardened tiles
 (`egid`: APB registers, crossing timing, track distribution, rho and the
 candidate output). Six copies abut in phi on the trigger die. The tile is
 signed off (`signoff run signoff/egid_tile.toml`: SIGNOFF PASS, run
-tile_eco_3). The copy is routed to GDS (run top_route_7) but not signed off
+tile_eco_3). The copy is routed to GDS (run top_route_8) but not signed off
 (see below).
 
 <img src="runs/egid_tile_route.png" alt="routed tile" width="60" align="right">
 
-![routed copy, run top_route_7](runs/egid_route.png)
+![routed copy, run top_route_8](runs/egid_route.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 943 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +8.5 ps, hold +10.3 ps | tile_eco_3 |
 | Tile cells | about 26,000 | 31,467 synthesized at TRACK_SLOTS = 6; 35,236 placed | tile_eco_3 |
-| Top's own cells | about 15,000 | 6,020 synthesized, 11,792 placed, besides the 12 tiles; 357,683 at both levels | top_route_7 |
+| Top's own cells | about 15,000 | 6,020 synthesized, 11,958 placed, besides the 12 tiles; 357,849 at both levels | top_route_8 |
 | Tile utilization | 62% | 62.2% routed (cells and taps over 7,882 um2) | tile_eco_3 |
 | Outline | about 4:1 | 645.12 by 167.88 um, 3.84:1 | top_route_2 |
 | Channels | at most 8 um | 4 um | top_route_2 |
-| SLVT share | at most 35% | 19.8% of the tile's cells, 9.7% of the top's own, 19.5% of the copy's | top_route_7 |
+| SLVT share | at most 35% | 19.8% of the tile's cells, 9.9% of the top's own, 19.5% of the copy's | top_route_8 |
 | Tile clock | insertion and skew inside the tile's budget | latency 235 ps, skew 52 ps, port registers 28.7 ps from the mean at SS | tile_eco_3 |
 | Static IR drop, tile | 0.8% of the 3% | 0.27% | tile_eco_3 |
 | Tile power | none | 4.05 mW at the workload | tile_eco_3 |
 | Latency | at most 74 cycles | 66 cycles, every crossing of every run | bench, all twelve runs |
 | Crossing interval | 26 cycles | 26 cycles over 110 crossings | bench `workload` |
-| Mutants, tile and copy | 85% all, 70% control | 90% and 90% (tile); 90% and 95% (copy) | tile_eco_3, top_route_7 |
-| Coverage, tile and copy | 90% lines and branches | 100% and 99.4% (tile); 100% and 99.6% (copy) | tile_eco_3, top_route_7 |
-| Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 510.5 ps, 108.3 ps (78.6 ps at FF; tile 4's mean 25.1 ps from the copy's at SS, limit 25 ps), 44.6 ps at SS | top_route_7 |
-| Clock, copy | 943 ps | sign-off: setup -26.1 ps at SS, hold -0.3 ps at FF; flat: setup -33.6 ps at SS, hold -0.3 ps at FF | top_route_7 |
-| Copy power | none | 53.8 mW at the workload | top_route_7 |
-| Static IR drop, top | 2.2% of the 3% | 1.14% VDD, 0.85% VSS, from the assumed bumps | top_route_7 |
+| Mutants, tile and copy | 85% all, 70% control | 90% and 90% (tile); 90% and 95% (copy) | tile_eco_3, top_route_8 |
+| Coverage, tile and copy | 90% lines and branches | 100% and 99.4% (tile); 100% and 99.6% (copy) | tile_eco_3, top_route_8 |
+| Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 524.9 ps, 107.8 ps (68.8 ps at FF; every tile's mean within 20.5 ps of the copy's; pclk 124.7 ps at SS, 75.5 ps at FF), 34.1 ps at SS | top_route_8 |
+| Clock, copy | 943 ps | sign-off: setup -33.6 ps at SS, hold +9.6 ps at FF; flat: setup -56.3 ps at SS, hold +9.6 ps at FF | top_route_8 |
+| Copy power | none | 53.8 mW at the workload | top_route_8 |
+| Static IR drop, top | 2.2% of the 3% | 1.06% VDD, 0.84% VSS, from the assumed bumps | top_route_8 |
 
 Each figure names its run in the run table in `runs/`. The tile figures
 come from `signoff run signoff/egid_tile.toml` on the tile that the flow
@@ -53,47 +53,44 @@ levels), the constraints by mode, and the tile from RTL to GDS: its own
 sign-off run passes every check (run tile_eco_3).
 
 Open, each listed in `signoff/pending` where it is a check's item. The top
-is routed (run top_route_7: 0 violations after detailed routing, GDS with
+is routed (run top_route_8: 0 violations after detailed routing, GDS with
 the twelve tiles merged). Its recorded sign-off run (`--record`, figures in
 `runs/signoff.csv`) ends SIGNOFF OPEN: every miss is on the pending list.
-Hold at SS and TT, DRC (0 markers), IR drop, port skew, equivalence with
-the synthesized netlist and the RTL, crossings, gate-level simulation, LVS,
-mutants, coverage, power, SDC and routing pass. It reads:
+Hold at every corner, DRC (0 markers), IR drop, port skew, equivalence
+with the synthesized netlist and the RTL, crossings, gate-level
+simulation, LVS, mutants, coverage, power, SDC and routing pass. It reads:
 
-- Setup -26.1 ps at SS on 5 endpoints (u_rho group sums into the rho total
-  adder).
-- Hold -0.3 ps at FF on one scan link (u_config/applied[64] to a u_status
-  crossing counter's SI).
-- Clock-pin slew 67.9 ps at TT on 1 of 1,766 pins (limit 60 ps; 7 pins up
-  to 99.1 ps in top_route_5). The tree builder moves each clock gate to the
-  middle of its registers, and the top now does so before it chooses the
-  gate's register tap; clock pins far from their driver get a buffer.
-- Slew over 320 ps on 4 pins of u_config scan links (worst 348.0 ps; 39
-  pins in top_route_5). 125 ports meet logic without a buffer: the 116 halo
-  inputs, as the copy-edge budget plans, and the 9 scan_out ports, whose
-  scan_en gates (new in this run) drive them directly; a buffer after each
-  gate is the next flow change.
-- Own checks on top_route_7: flat timing misses setup by 33.6 ps at SS on
-  the rho broadcast into tile 0, and hold by 0.3 ps at FF (the sign-off's
-  path). The clock skew over every register is 108.3 ps at SS (limit
-  100 ps; 78.6 ps at FF), pclk skew 177.5 ps at SS (the status registers
-  behind the new far-pin buffers come last), and tile 4's mean lies 25.1 ps
-  from the copy's (limit 25 ps): the routed trunk brings the east tiles'
-  pins up to 50 ps after the west ones. The floorplan figures, the scan
-  shift through all nine chains, the two-copy run and the four-state run on
-  the netlists pass (scan_out is now gated low in functional mode).
+- Setup -33.6 ps at SS on 7 endpoints: rho_value into tile 0 (-33.6 ps),
+  the core reset into a u_status clock gate's enable (-18.6 ps), and the
+  rho group sums into the total adder (-9.5 ps; -26.1 ps in top_route_7).
+  The rho unit's back end lies east of the strip's middle; two trials that
+  moved it to the middle (top_grt_5, top_grt_6) left global routing
+  overflowing and were stopped.
+- Clock-pin slew 72.1 ps at TT on 7 of 1,766 pins (limit 60 ps): six
+  u_config status registers on one pclk balance pad, which the padding puts
+  at its net's driver, and the one clk_core pin of top_route_7 (69.4 ps).
+- Slew over 320 ps on 5 pins of u_config scan links (worst 372.2 ps). The
+  116 halo inputs meet their tile pins without a buffer, as the copy-edge
+  budget plans; the 9 scan_out ports now have a buffer after their scan_en
+  gates.
+- Own checks on top_route_8: flat timing misses setup by 56.3 ps at SS on
+  the rho broadcast into tile 0 (flat timing reads 22.7 ps more on this
+  path than the tile's Liberty view does); hold passes (+9.6 ps at FF).
+  The clock skew over every register is 107.8 ps at SS (limit 100 ps;
+  68.8 ps at FF) and pclk's 124.7 ps at SS (177.5 ps in top_route_7, before
+  pclk was padded; 75.5 ps at FF). Every tile's mean now lies within
+  20.5 ps of the copy's. The floorplan figures, the scan shift through all
+  nine chains, the two-copy run and the four-state run pass.
 - A maximum wire length of 70 um in the repair after global routing took
   the slew misses to 14 pins but cost setup (-70.7 ps) and hold (-44.4 ps)
   in run top_route_6, and is left unset.
 - The closing ECO (`make top-eco`) is not part of the sign-off: on
   top_route_4 its reroutes in the crowded north strip lost setup on the
   settings broadcast (-273.4 ps, run top_eco_3).
-- `make signoff` on a clean clone of commit 94b4cd9 rebuilt the tile bit for
-  bit and signed it off (SIGNOFF PASS, every recorded figure matched), and
-  routed the top to GDS; it then started the top again, because the tile's
-  views were written on every call. They are now written only when the
-  tile's layout is newer, and `make signoff` has not been run end to end
-  since.
+- `make signoff` from a clean clone: see `runs/top_route.rst`, section
+  Clean build. The tile built there misses hold by 7.1 ps at FF on one
+  input path: its detailed routing came out different from that of the
+  signed-off tile_eco_3, from identical placement, tree and global routes.
 
 ## Layout of the repository
 
