@@ -290,9 +290,11 @@ two-copy: top-views
 
 # four-state power-up simulation, RTL and the routed netlists
 .PHONY: four-state
+# The script takes the cell models from FLOW_HOME, which a clean environment lacks
+# (make signoff on a clean clone stopped here); make passes its own.
 four-state:
-	FOUR_STATE_OUT=$(BUILD)/four_state/rtl scripts/four_state.sh rtl
-	FOUR_STATE_OUT=$(BUILD)/four_state/netlist scripts/four_state.sh netlist \
+	FLOW_HOME=$(FLOW_HOME) FOUR_STATE_OUT=$(BUILD)/four_state/rtl scripts/four_state.sh rtl
+	FLOW_HOME=$(FLOW_HOME) FOUR_STATE_OUT=$(BUILD)/four_state/netlist scripts/four_state.sh netlist \
 	  $(TOP_LAYOUT)/6_final.v $(ECO)/6_final.v
 
 # Full sign-off from a clean checkout: both levels to GDS, the command on each level,
