@@ -614,3 +614,53 @@ Own checks on this run:
   after it, and still stops at a gate whose B is tied high (``make
   scan-shift-fail`` on this run). The four-state run passes on the RTL
   and on the routed netlists.
+
+Clean build
+-----------
+
+``make signoff`` in a new clone of main, with an empty environment
+(``env -i``, HOME empty, PATH /usr/local/bin:/usr/bin:/bin), at NUM_CORES = 8:
+
+- ``make signoff-tile`` at commit 02e1f92 built the tile from RTL to the
+  closing ECO and its views. Its placement, tree and global routes came out
+  as those of tile_eco_3 (equal DEF at every stage up to global routing),
+  but its detailed routing did not (the databases differed in content that
+  DEF does not show from global placement on; equal guides), and the
+  closing ECO then mended hold on other wires.
+- The run was stopped there, and ``make signoff`` was started in the same
+  clone at commits a633fe4, 774fd4b and 4371fb7, after faults of the
+  Makefile that the runs showed: the
+  flow's finish merges the GDS again on every call, which made every call
+  redo the tile's closing ECO and write new tile views (fixed: the ECO and
+  the copy's views follow the routed database); the flow's floorplan rules
+  fail under make -j2 (fixed: the flow runs with -j1); and the top's
+  sign-off waited for the tile's, so that a failing tile left the top
+  unsigned (fixed: make signoff runs the tile's sign-off once and the top's
+  after it whatever it says).
+- ``make signoff`` at commit 4371fb7 then ran every step to the end in
+  56 minutes (the top's layout was already built by the call before, on
+  the same commits' flow) and failed, as it must while misses are open.
+  The four-state step stopped on an unset FLOW_HOME, which the Makefile
+  now passes (commit 44128e5; ``make four-state`` then passed in the same
+  clone and environment).
+
+What the clean build gave:
+
+- Tile: SIGNOFF OPEN, hold -7.1 ps at FF on 1 of 8,088 endpoints
+  (west_in_sat[18] to u_brem/join_east[1], both modes), listed as pending;
+  every other check passes, and the record's 16 figures match.
+- Copy (built on that tile's views): SIGNOFF FAIL, on record only: setup
+  -87.5 ps at SS (u_rho/group[12] to total[16]; 15 of 7,665 endpoints, TNS
+  -462.7 ps) and wire length 221,470 um, outside their tolerances around
+  top_route_8's -33.6 ps and 211,860 um. Hold passes at every corner (FF
+  +12.2 ps); 13 slew pins at SS (worst 432.4 ps) and 1 at TT and FF;
+  clock-pin slew 83.0 ps at TT on 7 pins; 116 halo ports; DRC 0, IR 1.08%
+  and 0.83%, 12,082 placed cells; the rest passes.
+- Own checks: flat setup -87.5 ps at SS (the same path), flat hold passes;
+  clk_core skew 98.1 ps at SS and pclk 79.3 ps (both pass), every tile's
+  mean within 25 ps, halo window 33.4 ps; floorplan figures, scan shift on
+  both levels and the two-copy run (+262.9 ps, +161.6 ps) pass.
+
+The copy's flow is thus not stable against a small change of the tile's
+views: setup moved by 54 ps and wire length by 4.5% between top_route_8
+and this build. The recorded figures are those of top_route_8.

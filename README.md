@@ -87,10 +87,14 @@ simulation, LVS, mutants, coverage, power, SDC and routing pass. It reads:
 - The closing ECO (`make top-eco`) is not part of the sign-off: on
   top_route_4 its reroutes in the crowded north strip lost setup on the
   settings broadcast (-273.4 ps, run top_eco_3).
-- `make signoff` from a clean clone: see `runs/top_route.rst`, section
-  Clean build. The tile built there misses hold by 7.1 ps at FF on one
-  input path: its detailed routing came out different from that of the
-  signed-off tile_eco_3, from identical placement, tree and global routes.
+- `make signoff` from a clean clone ran every step to the end (see
+  `runs/top_route.rst`, section Clean build), after three Makefile faults
+  that it showed were fixed. The tile built there misses hold by 7.1 ps at
+  FF on one input path: its detailed routing came out different from that
+  of the signed-off tile_eco_3, from identical placement, tree and global
+  routes. The copy built on that tile's views missed setup by 87.5 ps (the
+  rho group sums), against 33.6 ps in top_route_8: the copy's result moves
+  a lot with small changes of the tile's views.
 
 ## Layout of the repository
 
