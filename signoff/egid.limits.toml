@@ -100,3 +100,9 @@ max = 26
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 74
+
+# copy outline from the frozen tile at 62% (645.12 x 167.88 um), with room
+# for four rows of the tile or the strips
+[[goal]]
+figure = "die_area_um2"
+max = 109000

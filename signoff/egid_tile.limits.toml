@@ -26,3 +26,9 @@ ir_drop_pct = 0.8
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# outline at 62% utilization, fixed at RTL freeze (49.76 x 159.03 um),
+# with room for three rows of row quantization
+[[goal]]
+figure = "die_area_um2"
+max = 7960
