@@ -183,6 +183,9 @@ top-views: top-final
 $(TOP_VIEW_LIB): $(TOP_LAYOUT)/6_final.odb
 	$(call write_views,6_final,egid,$(top_view_sdc) RESULTS_DIR=$(TOP_LAYOUT))
 
+# views, checks and hand-off targets kept in files of their own
+include $(sort $(wildcard make/*.mk))
+
 # floorplan and scan checks
 check-floorplan:
 	$(call run,egid_tile,scripts/check_floorplan.tcl,check_floorplan) \

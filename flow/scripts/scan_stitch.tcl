@@ -120,10 +120,24 @@ proc split_units { units shares } {
 }
 
 # Bands west to east, each a snake: south along its west half, back north along its east half
+# A band wider than it is tall runs west to east instead. The pclk chain is one band
+# along the whole north strip, and its snake went back and forth in x within each half:
+# in run top_route_8 five of its links reached 372 ps of slew at SS after repair.
 proc snake_bands { units chains } {
   set by_x [lsort -real -index 1 [lmap unit $units { list $unit [center_x [lindex $unit 0]] }]]
   set bands {}
   foreach band [split_units [lmap entry $by_x { lindex $entry 0 }] $chains] {
+    set xs [lmap unit $band { center_x [lindex $unit 0] }]
+    set ys [lmap unit $band { center_y [lindex $unit 0] }]
+    if { [llength $band] > 1 && [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+         > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] } {
+      set order {}
+      foreach unit [lsort -real -index 1 [lmap unit $band { list $unit [center_x [lindex $unit 0]] }]] {
+        lappend order {*}[lindex $unit 0]
+      }
+      lappend bands $order
+      continue
+    }
     lassign [split_units $band 2] west east
     set order {}
     foreach unit [lsort -real -decreasing -index 1 \
