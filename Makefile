@@ -67,8 +67,15 @@ eco_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   WORK_HOME=$(ECO) RESULTS_DIR=$(ECO) LOG_DIR=$(ECO)/logs REPORTS_DIR=$(ECO)/reports \
   OBJECTS_DIR=$(BUILD)/egid_tile/objects NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: tile-eco
-tile-eco: tile-final
+# The ECO goes round until its margins are met or a round gains nothing, and this
+# target fails when they are short. The tile's views and the top's flow take the
+# mended layout either way, so that make signoff still judges every level.
+.PHONY: tile-eco tile-eco-layout
+tile-eco: tile-eco-layout
+	tail -n 1 $(ECO)/eco_margins.txt
+	tail -n 1 $(ECO)/eco_margins.txt | grep -qx "margins met"
+
+tile-eco-layout: tile-final
 	$(MAKE) --no-print-directory $(ECO)/6_final.gds
 
 # The flow's finish merges the GDS again on every call (its merge rule has a phony
@@ -80,7 +87,13 @@ $(ECO)/6_final.gds: $(BUILD)/egid_tile/results/6_final.odb flow/scripts/eco.tcl 
 	mkdir -p $(ECO)
 	cp $(BUILD)/egid_tile/results/6_final.odb $(BUILD)/egid_tile/results/6_final.sdc \
 	  $(BUILD)/egid_tile/results/6_final.spef $(ECO)/
-	$(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco
+	for round in 1 2 3 4 5; do \
+	  ECO_ROUND=$$round $(eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$$round \
+	    || exit 1; \
+	  tail -n 1 $(ECO)/eco_margins.txt | grep -q '^margins' && break; \
+	done
+	cat $(ECO)/eco_margins.txt
+	tail -n 1 $(ECO)/eco_margins.txt | grep -q '^margins'
 	$(eco_orfs) do-gds-merged
 	cp $(ECO)/6_1_merged.gds $(ECO)/6_final.gds
 
@@ -99,7 +112,7 @@ endef
 # target that wrote them on every call rebuilt the whole top each time that
 # make signoff reached it (seen on a clean checkout of commit 94b4cd9).
 TILE_VIEW_LIB = $(BUILD)/egid_tile/views/egid_tile_ff.lib
-tile-views: tile-eco
+tile-views: tile-eco-layout
 	$(MAKE) --no-print-directory $(TILE_VIEW_LIB)
 
 $(TILE_VIEW_LIB): $(ECO)/6_final.gds
@@ -147,7 +160,7 @@ TOP_LAYOUT = $(BUILD)/egid/results
 
 # Pictures of the routed levels for runs/, in 64 colors to keep them small
 .PHONY: images
-images: top-final tile-eco
+images: top-final tile-eco-layout
 	$(call run,egid_tile,flow/scripts/save_layout_image.tcl,6_image) IMAGE_WIDTH=240 RESULTS_DIR=$(ECO)
 	$(call run,egid,flow/scripts/save_layout_image.tcl,6_image) IMAGE_WIDTH=900 RESULTS_DIR=$(TOP_LAYOUT)
 	convert $(BUILD)/egid_tile/reports/6_final.png -colors 64 PNG8:runs/egid_tile_route.png
@@ -239,7 +252,7 @@ ci-floorplan: tile-place
 
 # scan shift through every chain of the routed netlists
 .PHONY: scan-shift scan-shift-fail
-scan-shift: top-final tile-eco
+scan-shift: top-final tile-eco-layout
 	scripts/scan_shift.sh egid_tile $(ECO)/6_final.v
 	scripts/scan_shift.sh egid $(TOP_LAYOUT)/6_final.v $(ECO)/6_final.v
 
@@ -312,8 +325,9 @@ signoff-tile: tile-views
 signoff-top: top-views signoff-tile
 	signoff run signoff/egid.toml --out $(BUILD)/signoff/egid
 
-signoff: tile-eco
+signoff: tile-eco-layout
 	status=0; \
+	$(MAKE) --no-print-directory tile-eco || status=1; \
 	$(MAKE) --no-print-directory -k -j2 signoff-tile top-final || status=1; \
 	$(MAKE) --no-print-directory -o signoff-tile signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k -j2 flat-timing floorplan-figures scan-shift four-state two-copy || status=1; \

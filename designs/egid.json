@@ -17,10 +17,12 @@
     "rtl/egid_status.sv",
     "rtl/egid_apb.sv",
     "rtl/egid_config.sv",
+    "rtl/egid_reset_copy.sv",
     "rtl/egid_reset.sv",
     "rtl/egid_timing.sv",
     "rtl/egid_feed.sv",
     "rtl/egid_tracks.sv",
+    "rtl/egid_rho_stage.sv",
     "rtl/egid_rho.sv",
     "rtl/egid_output.sv",
     "rtl/egid.sv"

@@ -96,8 +96,8 @@ Second review
      - bench ``settings``: a commit arriving between the seed and matching loads of one crossing
    * - S2
      - Clusters at phi 2, 7 and 12 with ET 40, 10, 30: the middle one is added twice; with 10, 20, 30 the first is lost
-     - high s
-     - Only a primary (no larger neighbor) absorbs; a atellite joins the larger primary neighbor or stays; summary, primary and joined flags exchanged
+     - high
+     - Only a primary (no larger neighbor) absorbs; a satellite joins the larger primary neighbor or stays; summary, primary and joined flags exchanged
      - bench ``brem`` with both examples, inside tiles and across tile and copy edges; three-step ``sat`` halo group
    * - S3
      - A commit before traffic waits behind the reset defaults, and software that waits for it hangs

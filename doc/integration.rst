@@ -1,77 +1,344 @@
 Integration notes
 =================
 
-An EGID copy is a hard macro of about 599 by 156 um that the trigger
-processor die places six times in a row, abutted in phi. These notes list
-what the die must provide so that the copies work together and meet the
-figures of the specification.
+An EGID copy is a hard macro of 645.12 by 167.88 um. It contains twelve
+``egid_tile`` tiles in one row, at a pitch of 53.76 um with 4 um channels,
+and the top-level control in a south and a north strip. The trigger
+processor die places six copies in one row, abutted in phi, so that one die
+covers 360 crystal columns of a 20-row band in eta. Neighboring copies
+exchange their halo across the shared edge in the same cycle, as the tiles
+inside a copy do.
+
+The figures in these notes come from run top_route_8 for the copy and run
+tile_eco_3 for the tile, and each names its run. The tile is signed off.
+The copy is routed but not signed off (section What was not checked), and
+the figures will be updated from the final closed layout.
 
 Placement and abutment
 ----------------------
 
-Copies are placed in R0 at a pitch equal to their width, with no gap, so
-that the 4 um channel and the tile pitch continue across the copy edge.
-``west_out_X`` of one copy then lies exactly on ``east_in_X`` of its western
-neighbor, and each halo group is a straight M4 connection. At the two ends
-of the row, the unused ``west_in_*`` and ``east_in_*`` inputs must be tied
-to 0, which the copy reads as an empty neighbor.
+Copies are placed in R0 side by side at a pitch of 645.12 um, with no gap,
+which makes the row of six 3,870.72 by 167.88 um. Tile 0 starts 2.016 um
+from a copy's west edge and tile 11 ends 1.984 um from its east edge. The
+channel across the edge between two copies is therefore 4 um wide, as inside
+a copy, and the tile pitch stays 53.76 um because the copy is twelve pitches
+wide (12 x 53.76 = 645.12 um).
 
-Clock and reset
----------------
+The 116 halo pins of each edge are on M4, between y = 4.8 and 114.3 um, in
+line with the end tiles' own halo pins. ``west_out_X`` lies at the same
+offset as ``east_in_X`` on the opposite edge, and ``west_in_X`` at the
+offset of ``east_out_X``. With the copies abutted the facing pins touch end
+to end, and each halo bit is a straight M4 connection of zero length. The
+die netlist must still connect them. ``east_out_X`` of the western copy
+drives ``west_in_X`` of the eastern copy, and ``west_out_X`` of the eastern
+copy drives ``east_in_X`` of the western one, for the groups ``xtal`` (20
+bits), ``mask`` (4), ``sat`` (20) and ``tower`` (14). The edge pin table
+lists every pin with its layer and offset.
 
-Every copy on the die must receive ``clk_core`` and ``rst_core_n`` with the
-same timing. Each copy synchronizes ``rst_core_n`` on its own and accepts
-crossings only from cycle 64 after the pin rises, so a reset that reaches
-two copies in different cycles makes them accept different first crossings
-and breaks the halo exchange between them. The halo budget of 460 ps on
-each side of the abutment also assumes that the clock arrives at both
-copies' edge registers within the 60 ps window of the specification.
+All other signal pins are on M7, the feed and track pins at the south edge
+and the rest at the north edge (interface document, section Copy ports).
+The supply pins are the M9 straps described under Power and supply. The
+abstract blocks M1 to M9 over the whole outline, and die wiring must run
+around the row.
 
-``pclk`` and ``presetn`` may differ from copy to copy.
+In the layout of top_route_8 the halo inputs have no buffer at the pin.
+They join the end tiles' pins by a straight wire, as the copy-edge budget
+plans, and must be driven only by the facing copy's halo outputs or tied.
 
-Feed and tracks
----------------
+Die ends and phi wrap
+---------------------
 
-All copies must see a crossing's first row in the same cycle, because the
-halo exchange assumes the neighbor's rows are in lock-step. The track finder
-must send a crossing's tracks in the 26 cycles from its start. Tracks
-outside that window are dropped and counted.
+Every halo input must either come from the facing copy's output in the
+same cycle or be tied to 0. A tied input reads as an edge with no crystals,
+seeds, clusters or tower energy (specification, section Seeds and the claim
+mask). The copies at the two ends of the row then find clusters as if phi
+ended there. A cluster within two columns of the end loses the crystals
+beyond it, brem merging stops at the end, and the annulus counts the towers
+beyond it as zero. The bench run ``open_edges`` checks a copy with both
+edges tied against the model. The other bench runs close one copy on itself
+as a ring of 60 columns.
 
-Settings
---------
+If the trigger needs phi to wrap around the die, the easternmost copy's
+``east_out_*`` must drive the westernmost copy's ``west_in_*``, and the
+other way round. The logic is the same as for abutted copies, but the
+connection spans the row, about 3.9 mm, and must still arrive in the same
+cycle. A register stage on it is not possible, because each halo group
+carries a fixed cycle of the crossing (interface document, section Halo
+timing) and an extra stage would pair one copy's row r with the other's row
+r + 1.
 
-Software writes the staging registers and then sets ``CTRL.COMMIT``. The new
-set takes effect at the next crossing start that is at least 48 cycles after
-the previous set was applied. ``CTRL.BUSY`` reads 1 until the set has been
-sent to the core. Commits to different copies are independent, so software
-that needs all copies to change together must commit them during a gap in
-the beam.
+The two-copy timing run placed two copies side by side with no wire between
+them, fed both ``clk_core`` pins from one clock source, and tied the outer
+halo inputs to 0, as at a die edge. It timed every halo bit in both
+directions on the copy's Liberty views with 5% derating on the launch arcs.
+Its smallest margins were:
 
-Power
------
+=============== ============== ============== ===========
+Direction       Setup, SS      Hold, FF       Run
+=============== ============== ============== ===========
+west to east    +260.3 ps      +184.2 ps      top_route_8
+east to west    +267.1 ps      +162.4 ps      top_route_8
+=============== ============== ============== ===========
 
-The copy's grid ends in M8 and M9 straps: twenty-one M8 pairs of 1.6 um
-straps across the copy, and on M9 two 2 um VDD straps over the middle of
-each tile (4.5 um left and 1.5 um right of it) and two VSS straps over
-each channel, placed the same way. Its static IR-drop share is 2.2% of the
-supply, measured from feed points on the M9 straps where the die's bumps
-are assumed: columns at the tile pitch (53.76 um) in x, VDD over the middle
-of tiles 0, 2, 4, 6, 8 and 10 and VSS over the channel east of each of
-them, and rows 50 um apart in y (at 26, 76 and 126 um). Each bump is taken
-to land on a pad at least 12 um across that joins the two straps of its
-rail under it over at least 9.6 um of their length. The pattern repeats every two tiles, and
-the copy width is twelve tile pitches, so every copy on the die sees the
-same bump pattern. A die with another bump array or smaller pads
-must repeat the copy's IR analysis with its own feed points.
+A wrap connection, with its repeaters and with any difference between the
+clock arrivals at the two end copies, must fit in the setup margin. No run
+has checked such a connection.
 
-Views
------
+Clocks
+------
 
-The hand-off contains the GDS, the LEF abstract, Liberty at SS, TT and FF,
-the netlist, the SDC of each mode and the edge pin order. The Liberty views
-are written from an SDC without a driving cell on the clock port, so the
-clock-to-output and hold arcs are those of the registers themselves. Their
+``clk_core`` runs at 943 ps (1.06 GHz) in functional mode and at 10 ns in
+scan shift, and ``pclk`` at 10 ns in both modes. ``clk_core`` enters on M7
+at the middle of the north edge, over the root of the copy's clock trunk.
+
+The die's clock tree must deliver ``clk_core`` to the ``clk_core`` pins of
+abutted copies with equal insertion. The halo budget of 460 ps on each side
+of the abutment counts from each copy's own mean register clock arrival and
+has no term for a difference between two copies. A difference of d ps
+between two neighbors' pins takes d from the setup margin in one direction
+and from the hold margin in the other. On the views of top_route_8 the halo
+paths would therefore miss hold beyond 162.4 ps at FF, and that margin must
+also cover the variation of the die tree between the two pins, which the
+two-copy run did not model.
+
+Inside a copy the registers see the clock after the pin as follows. The
+port budgets count from the mean arrival. The die registers that launch
+the feed, track and APB inputs and capture the candidate and APB outputs
+should therefore be clocked near it.
+
+================================== ========== ========== ========== ==========================
+Figure                             SS         TT         FF         Run
+================================== ========== ========== ========== ==========================
+``clk_core``, mean register        460.5 ps   356.8 ps   298.3 ps   top_route_8, sign-off
+``pclk``, mean register            381.9 ps   279.6 ps   220.8 ps   top_route_8, sign-off
+``clk_core``, latest register      524.9 ps              339.9 ps   top_route_8, flat timing
+halo port register window          34.1 ps               26.0 ps    top_route_8, flat timing
+================================== ========== ========== ========== ==========================
+
+``pclk`` is asynchronous to ``clk_core``, and the die needs no phase or
+frequency relation between them. Inside the copy every transfer between
+the two clocks passes a two-flop synchronizer or a synchronized four-phase
+handshake. ``pclk`` and ``presetn`` may differ from copy to copy. The
+testbench and the constraints use the specification's periods, and other
+ratios have been neither simulated nor timed.
+
+Resets
+------
+
+Both resets are active low and asynchronous at assertion.
+
+================ ======================= ==============================================
+Reset            Minimum low time        Release
+================ ======================= ==============================================
+``rst_core_n``   8 ``clk_core`` cycles   synchronous to ``clk_core``, in the same cycle at every copy
+``presetn``      4 ``pclk`` cycles       at any time, and independently for each copy
+================ ======================= ==============================================
+
+A copy accepts a crossing start only from cycle 64 after ``rst_core_n``
+rises at its pin, where cycle 0 is the first ``clk_core`` edge that samples
+the pin high (specification, section Clocks, resets and modes). If two
+abutted copies count from different edges, a start that falls between
+their two cycles 64 is accepted by one and dropped by the other. From then
+on their halo exchange pairs different crossings. The die should therefore
+release ``rst_core_n`` from a register on its ``clk_core`` tree and time the
+release to every copy's pin as a synchronous path. The copy's constraints
+give the pin one core period (943 ps) to the first stage of its
+synchronizer, without clock latency. Where the release cannot be made
+equal, no crossing start may be sent between the earliest and the latest
+copy's cycle 64.
+
+While one copy is held in core reset its halo outputs carry zeros, and its
+neighbors see an empty edge. Resetting a single copy during beam therefore
+changes its neighbors' clusters near the shared edges until that copy
+accepts crossings again.
+
+Feed, tracks and candidates
+---------------------------
+
+Every copy must see a crossing's start (``xtal_start`` with
+``xtal_valid``) in the same cycle, because the halo groups carry fixed
+cycles counted from each copy's own start. Starts must be at least 26
+cycles apart (specification, section Crossing timing).
+
+The track finder sends a crossing's tracks in the 26 cycles from its start
+(specification, section Tracks). Tracks are not exchanged over the halo.
+The ``phi`` field is signed and counts from the copy's column 0, and a
+cluster matches tracks up to ``MATCH_DPHI`` columns away and sums them in
+its cone up to ``CONE_DPHI``. The die must therefore send a track to every
+copy that has a column within the larger of the two windows, in that copy's
+coordinates. For example, with the default ``CONE_DPHI`` of 8, a track at
+die column 62 (column 2 of copy 1) goes to copy 1 with ``phi`` = 2 and to
+copy 0 with ``phi`` = 62. With phi wrapped, a track at die column 359 also
+goes to copy 0 with ``phi`` = -1. Each copy keeps the first
+``TRACK_SLOTS`` (6) tracks of a crossing, and a track sent to two copies
+takes a slot in each.
+
+Each copy sends six 48-bit candidate words per accepted crossing on its
+north edge.
+
+======================================== =================== =========================
+Figure                                   Value               Run
+======================================== =================== =========================
+start to first candidate word            66 cycles (62.2 ns) top_route_8, every crossing of the twelve bench runs
+candidate words                          cycles 66 to 71     top_route_8, bench
+crossing interval, sustained             26 cycles (24.5 ns) top_route_8, bench ``workload``
+======================================== =================== =========================
+
+The latency bound of the specification is 74 cycles, which leaves 8 cycles
+of margin.
+
+Settings and registers
+----------------------
+
+Each copy has its own APB3 slave with 12-bit byte addresses, and the die
+decodes one address range for each copy. The register map is in the
+interface document, section Registers, and the outcome of requests that
+meet in section Where requests meet.
+
+Commits to different copies are independent. A set takes effect at the
+first suitable crossing start after it reaches that copy's core
+(specification, section Settings), which depends on each copy's ``pclk``
+phase. Software that needs every copy on the same settings from one
+crossing on must commit them during a gap in the beam. An APB reset of one
+copy loads the default settings into that copy only.
+
+Scan
+----
+
+Each copy has nine chains. Chains 0 to 7 are on ``clk_core`` and pass
+through the twelve tiles (6,222 to 6,236 flops each), and chain 8 holds the
+272 ``pclk`` flops. ``scan_in`` lies over tile 0 and ``scan_out`` over tile
+11, both on the north edge. Shift runs with ``scan_en`` high and both
+clocks at 100 MHz, and ``scan_out`` stays low while ``scan_en`` is low. A
+shift through all nine chains passes on the routed netlists (top_route_8).
+
+Power and supply
+----------------
+
+The copy's grid ends in two metal layers. M8 carries 21 pairs of 1.6 um
+straps running east to west across the copy. M9 carries 2 um straps running
+south to north, two VDD straps over each tile and two VSS straps over each
+channel, with their center lines 4.5 um west and 1.5 um east of the tile's
+or channel's middle. These M9 straps are the supply pins.
+
+The IR analysis of the copy assumes bumps over every second tile, with the
+rails alternating, so that the pattern repeats every two tile pitches
+(107.52 um). The copy is six such periods wide, and every copy on the die
+sees the same pattern.
+
+======= ================================================ ================== ==========
+Rail    x of the bump centers                             y                  Per copy
+======= ================================================ ================== ==========
+VDD     26.896 + 107.52 k um (k = 0 to 5), over tiles     26, 76 and 126 um  18
+        0, 2, 4, 6, 8 and 10
+VSS     53.776 + 107.52 k um, over the channel east of    26, 76 and 126 um  18
+        each of those tiles
+======= ================================================ ================== ==========
+
+Each bump is taken to land on a pad 12 um across that covers both M9 straps
+of its rail, and the analysis feeds each strap at three points 4 um apart
+under the pad (108 points a rail in each copy). The bumps are ideal
+sources. A die with another bump array or smaller pads must repeat the
+analysis with its own feed points.
+
+The 3% static drop limit is shared between the tile (0.8%) and the copy
+(2.2%), because the drops of the two levels add.
+
+========= ================= ============== ============
+Level     Static drop       Limit          Run
+========= ================= ============== ============
+tile      VDD 0.27%, VSS    0.8%           tile_eco_3
+          0.26%
+copy      VDD 1.06%, VSS    2.2%           top_route_8
+          0.84%
+sum       VDD 1.33%, VSS    3%
+          1.10%
+========= ================= ============== ============
+
+The drop in the die's bumps and package lies outside this budget.
+
+Power at the workload is given at TT (0.70 V, 25 C) and 1.06 GHz, with the
+activity of the bench run ``workload`` (a crossing every 26 cycles). That
+activity comes from a simulation without cell delays, so glitch power is
+left out. The copy's analysis counts each tile with the figure of the
+tile's own run.
+
+========================== ======================== ============
+Part                       Power                    Run
+========================== ======================== ============
+one tile                   4.05 mW                  tile_eco_3
+twelve tiles               48.6 mW                  top_route_8
+top's own logic            5.2 mW (2.8 mW clock)    top_route_8
+copy                       53.8 mW                  top_route_8
+six copies on a die        about 323 mW             top_route_8
+========================== ======================== ============
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views into ``build/handoff``. The present views
+come from the routed layouts of runs top_route_8 (copy) and tile_eco_3
+(tile).
+
+===================== =====================================================================
+View                  Contents
+===================== =====================================================================
+GDS, copy             the routed copy with the twelve tiles' layouts merged in
+LEF, copy             abstract with the 645.12 by 167.88 um outline, the signal pins (M4
+                      at the west and east edges, M7 at the north and south edges), VDD
+                      and VSS on the M8 and M9 straps, and a blockage of M1 to M9 over
+                      the whole outline
+LEF, tile             abstract of ``egid_tile`` (49.76 by 159.03 um, pins on M4 and M5),
+                      which the copy's netlist and SPEF refer to
+Liberty, copy         one view each at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+                      (0.77 V, 0 C), written from the routed layout and its parasitics
+Netlists              final Verilog of the copy, with the tiles as ``egid_tile``
+                      instances, and of the tile
+SPEF                  both levels at SS, TT and FF
+SDC                   one for each mode (``func`` and ``shift``), with every figure
+                      resolved to a number
+edge pin table        every west and east pin with its layer and offset
+===================== =====================================================================
+
+The Liberty views are written with no driving cell on the clock port, so
+the clock-to-output and hold arcs are those of the copy's own clock tree
+and registers, and the die's clock driver is not counted in them. Their
 setup and hold values are single numbers, taken with a BUFx4 driving each
-input, so each view limits the slew at its pins to 160 ps
-(``default_max_transition``), half of the kit's limit, and the parent's
-repair buffers any longer net to them.
+input. Each view therefore limits the slew at its input pins to 160 ps
+(``default_max_transition``), half of the kit's limit, and the die must
+buffer any net whose slew at a copy pin would exceed it.
+
+What was not checked
+--------------------
+
+* No silicon exists. ASAP7 is a predictive PDK, and every figure here comes
+  from the flow and the sign-off command.
+* The copy is not signed off. Its sign-off run on top_route_8 ends open
+  with setup -33.6 ps at SS on 7 endpoints (the rho broadcast into tile 0
+  is the worst), clock-pin slew of 72.1 ps at TT on 7 pins against 60 ps,
+  and 5 pins over the 320 ps slew limit at SS. Flat timing of both levels
+  misses setup by 56.3 ps at SS on the same rho path. The flat
+  ``clk_core`` skew is 107.8 ps at SS against 100 ps, and the ``pclk``
+  skew 124.7 ps at SS. The views carry these paths as they are.
+* The views are not reproduced bit for bit from a clean checkout. A clean
+  rebuild gave a tile whose detailed routing differed, with hold -7.1 ps at
+  FF, and a copy with setup -87.5 ps at SS. The hand-off is written from
+  top_route_8 and tile_eco_3. The copy's closing ECO is not applied.
+* DRC ran only with the flow's ASAP7 deck, on 221 of the copy's 1,105
+  windows. Its 137,075 markers in 17 rules that stock ASAP7 blocks also
+  break were not judged.
+* LVS is as the sign-off command runs it. Because ASAP7 has no LVS deck,
+  the metal and vias of the GDS were traced to the cells' pins and no
+  device was extracted. Inside the tiles the tracing was done by the
+  tile's own sign-off run.
+* The IR drop is static, from the assumed bumps taken as ideal sources.
+  Dynamic drop was not analyzed.
+* Power is given at TT only, from zero-delay activity.
+* No recorded run has yet compared the copy's Liberty views with sign-off
+  timing port by port. On the rho path into tile 0, flat timing reads
+  22.7 ps more than the tile's Liberty view (top_route_8). The kit has one
+  set of RC rules, which serves every corner.
+* The two-copy run covers two copies on the views with one ideal clock
+  source. A row of six, a phi wrap, the die's clock tree, the reset
+  release across copies and the duplication of tracks at copy edges are
+  not covered by any run.

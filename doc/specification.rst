@@ -28,9 +28,39 @@ Name            Kind           Value                                   Use
 ``pclk`` and ``clk_core`` are asynchronous. Every register is a scan flop
 with a synchronous reset, because no ASAP7 scan flop has an asynchronous
 reset. Each raw reset pin feeds only a two-flop synchronizer (``egid_sync``).
-The core reset then passes through two registered levels (one at the top,
-one inside each tile), so the core logic enters and leaves reset four
-cycles after the pin.
+
+The synchronized core reset reaches the logic through registered reset
+copies in ``u_reset``, so that no reset net has to cross the whole copy in
+one cycle. Each tile pair has its own copy, which each tile registers once
+more inside. The top's units take theirs from one level later, behind
+``u_stage``. Both paths are therefore four registers deep (levels 1 and 2
+are the synchronizer), and the tiles and the top enter and leave reset in
+the same cycle, four cycles after the pin. The minimum length below and the
+first accepted start at cycle 64 rest on that depth.
+
+================================ ===== =============================================
+Reset copy                       Level Resets
+================================ ===== =============================================
+``gen_pair[p].u_copy`` (six)     3     tiles 2p and 2p+1 (their ``rst_core_n`` pin,
+                                       registered inside at level 4) and the rho
+                                       tower counts beside them
+``u_stage``                      3     the unit copies below
+``u_feed_copy``                  4     ``u_feed``
+``u_timing_copy``                4     ``u_timing``
+``u_tracks_copy``                4     ``u_tracks``
+``u_rho_copy``                   4     the published rho in ``u_rho``
+``u_output_copy``                4     ``u_output``
+``u_config_copy``                4     the core side of ``u_config``
+``gen_status[i].u_copy`` (four)  4     status counter i with its clock gates
+================================ ===== =============================================
+
+Synthesis merges registers that share an input, even when they are marked
+to be kept, so every copy is an instance of ``egid_reset_copy``. The
+synthesized netlist must hold all 17 of them as separate flops. The rho
+tower counts leave reset one cycle before the tiles, which send no tower
+until a crossing has started. The rho chains and repeaters have no reset.
+The repeaters carry the reset rho to every tile pin within seven cycles of
+``u_rho_copy`` going low, which is inside the minimum length.
 
 Core reset alone (``rst_core_n`` low for at least 8 ``clk_core`` cycles):
 
@@ -293,6 +323,9 @@ local maximum, then seed with claim mask            c + 6, c + 7
 sums, shape test, brem exchange and merge           c + 8 to c + 16
 last core row (c = 21) in the local list            ``LIST_END_CYCLE`` (37)
 matching and isolation (rho latched at start)       ``ISO_LATCH_CYCLE`` (37) onward
+row tower total captured, divided, rho published    ``RHO_CAPTURE_CYCLE`` (37) to ``RHO_PUBLISH_CYCLE`` (39)
+new rho at the pins of tiles 5 and 6                41
+new rho at the pins of tiles 0 and 11               46
 tile 0's first chain input word                     ``CHAIN_START_CYCLE`` (41)
 tile k's first chain output word                    ``CHAIN_START_CYCLE + 2k + 2``
 first candidate word at the north port              ``CAND_FIRST_CYCLE`` (66)
@@ -308,12 +341,13 @@ Store                        Written             Read until       Copies
 ============================ =================== ================ ========
 window and claim flags       row r at r + 2      c + 12           1
 tower sums (own, halo)       13 + 5t             ISO latch (37)   1
+tower sums for rho           13 + 5t             capture (37)     1
 track store                  s + 3 to s + 28     ISO latch (37)   2
 matching copy (tracks, rho,  ISO latch           ISO latch + 3    1
 towers)
 local list                   c + 16 (18 to 37)   hand-off         2
 chain stage                  hand-off            last word out    1
-rho                          ISO latch           next latch       1
+rho                          39, at pins by 46   next ISO latch   1
 settings (each group)        its strobe          next load        1
 ============================ =================== ================ ========
 
@@ -321,6 +355,15 @@ Tile k's hand-off is its first chain input word, in cycle
 ``CHAIN_START_CYCLE + 2k`` (41 to 63). The next crossing's tower sums are
 first written in cycle 39 and its list bank is the other one, and the
 crossing after that writes this list bank from cycle 70.
+
+For rho, each tile's four towers are added beside the tile, and two chains
+with one register a tile add these sums from tile 0 to tile 5 and from tile
+11 to tile 6. The row total holds the crossing's sum in cycles 35 to 41 and
+is captured in cycle 37. rho is published in cycle 39, after the crossing's
+own ISO latch, and a repeater beside each tile passes it one tile a cycle
+outward from the middle. The next ISO latch comes in cycle 63 at the
+earliest, so every tile latches the previous crossing's rho at any spacing
+of 26 cycles or more.
 
 Status counters
 ---------------
@@ -404,12 +447,17 @@ Floorplan
 
 The tile is 49.76 by 159.03 um (589 rows of 0.27 um, of which the core
 takes the inner 587) at a pitch of 53.76 um, which is a multiple of both the
-M5 and M7 pitches, with 4 um channels. Tile 0 sits 2 um from the copy's
-west edge and tile 11 2 um from its east edge, so two abutted copies
-continue the same pitch. A south strip of 7 rows and a north strip of 16
-rows hold the top's cells, and the copy is 645.12 by 167.13 um (3.9 to 1).
-Both levels keep their core one row inside the die at the south and north
-edges, so that the outer power rails keep their vias.
+M5 and M7 pitches, with 4 um channels. Tile 0 stands at x = 2.016 um and
+the tile row at y = 3.36 um, both on the 48 nm grid of the M4 and M5
+tracks, so that the tiles' pins lie on the top's tracks. Tile 11 then ends 1.984 um from the
+copy's east edge, and two abutted copies continue the same 4 um channel and
+the same pitch (12 x 53.76 = 645.12 um). A south strip of 8 rows (y = 0.27
+to 2.43 um) and a north strip of 15 rows (y = 163.35 to 167.40 um) hold the
+top's cells. The rows between the strips and the tiles reach into the
+tiles' 0.7 um row halo and are removed. The copy is 645.12 by 167.88 um
+(3.84 to 1), and its rows span 167.13 um of that height. Both levels keep
+their core one row inside the die at the south and north edges, so that the
+outer power rails keep their vias.
 
 The first cut was 45.92 by 143.64 um, sized for 26,000 cells. The first
 synthesis gave 34,845 tile cells at ``TRACK_SLOTS`` = 8 and 30,830 at 6, so
@@ -423,13 +471,84 @@ inputs and the hold buffers on the scan shift paths. At 62% that needs
 The RTL is frozen. From the commit that added this paragraph on, a change
 to it needs a reason from a report, a review finding or a failing test, and
 the run record names it. At the 62% tile utilization reached in run
-tile_route_1 (61.8%), the tile is 49.76 by 159.03 um (7,913 um2) and the
-copy 645.12 by 167.88 um (108,303 um2).
+tile_route_1 (61.8%, and 62.2% in the signed-off tile of run tile_eco_3),
+the tile is 49.76 by 159.03 um (7,913 um2) and the copy 645.12 by
+167.88 um (108,303 um2).
 
 Tiles route M1 to M5, with power straps and supply pins on M5. West and
 east halo and chain pins are on M4, the north-edge and feed pins on M5. A
 signal's offset on the west edge equals its partner's offset on the east
-edge. The top routes M1 to M7 and carries its power mesh on M8 and M9.
+edge. The top routes M1 to M7 and carries its power mesh on M8 and M9. The
+copy's halo pins are on M4 (y = 4.8 to 114.3 um), in line with the end
+tiles' own halo pins, and its other signal pins are on M7 at the north and
+south edges.
+
+Sizes
+-----
+
+The requirements estimate about 26,000 cells for a tile and about 15,000
+for the top's own logic. Neither level is padded or cut to meet these
+figures. No logic was added to reach a size, and no function was left out
+to stay under one. The only size setting is ``TRACK_SLOTS``, which is 6,
+the lowest that the requirements accept (6 to 12, with 8 planned). Each
+slot adds the storage and the matching of one track in every tile, about
+2,000 cells a tile by the first synthesis (section Floorplan), or 24,000 a
+copy.
+
+================== ============== ============ ========= ============
+Level              Estimate       Synthesized  Placed    Run
+================== ============== ============ ========= ============
+tile               about 26,000   31,467       35,236    tile_eco_3
+top's own logic    about 15,000   6,020        11,958    top_route_8
+copy with 12 tiles about 327,000  383,624      434,790   top_route_8
+================== ============== ============ ========= ============
+
+Synthesized counts are the cells of the synthesized netlist, and placed
+counts the standard cells of the routed layout without taps and fill. The
+copy's figures are twelve tiles plus the top's own logic (for example
+12 x 31,467 + 6,020 = 383,624), and the requirements round its estimate to
+about 330,000. The tile comes out 21% above its estimate at synthesis, and
+placement adds 3,769 cells to it, mostly the clock tree, the hold chains
+behind the halo, chain and scan inputs, and hold buffers. The top's own
+logic is 40% of its estimate. Nearly 30% of its cells are flops (1,766,
+with 29 clock gates), and the rho unit is its only large block of
+arithmetic. Its placed count is about twice the synthesized one, because
+its nets run along strips 645 um long and take repeaters, and because the
+clock trunk, its balance pads and the hold buffers of the top all stand in
+the strips.
+
+The top's own cells by unit are counted from the flow's synthesis
+statistics of the top (``synth_stat.txt``) for the synthesis that run
+top_route_8 was built from. The synthesis keeps the hierarchy, so each unit
+is counted with its clock gates and synchronizers.
+
+============ =============================================== ======= =======
+Unit         Function                                        Cells   Flops
+============ =============================================== ======= =======
+``u_feed``   south port registers of the crystal feed        1,206   602
+``u_timing`` crossing acceptance and the crossing strobes    152     24
+``u_tracks`` track window, slots and broadcast to the tiles  178     77
+``u_rho``    rho from the previous crossing's tower sums     1,905   308
+``u_status`` status counters                                 728     156
+``u_output`` candidate output register                       157     49
+``u_config`` settings transfer and status snapshot           1,132   475
+``u_apb``    APB3 slave and staging registers                526     66
+``u_reset``  reset synchronizers and the core reset tree     25      9
+``egid``     tie cells and the ``scan_out`` drivers          11      0
+total                                                        6,020   1,766
+============ =============================================== ======= =======
+
+Every top-level function that the requirements name is present, and the
+bench runs below check it against the model.
+
+==================== ====================================== ===================================================
+Function             Units                                  Bench runs
+==================== ====================================== ===================================================
+APB registers        ``u_apb``, ``u_config``, ``u_status``  ``settings``, ``protocol``, ``apb_reset``, ``both_resets``
+crossing timing      ``u_timing``, ``u_feed``               ``protocol``, ``core_reset``, ``workload``
+track distribution   ``u_tracks``                           ``tracks``
+rho                  ``u_rho``                              ``rho``
+==================== ====================================== ===================================================
 
 Clock tree
 ----------

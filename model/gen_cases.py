@@ -171,6 +171,9 @@ class Case:
         self.apb_edge = 0
         self.channel_free = 0
         self.commits = 0
+        self.checks = []
+        self.notes = []
+        self.probes = []
 
     def at(self, cycle):
         line = self.lines.get(cycle)
@@ -294,6 +297,8 @@ class Case:
         result = model.run(stim, self.events, self.halo)
         if result.apb_done_cycle >= end:
             raise RuntimeError("%s: APB still busy at the end" % self.name)
+        for check in self.checks:
+            self.notes += check(result)
 
         folder = os.path.join(out, self.name)
         os.makedirs(folder, exist_ok=True)
@@ -343,6 +348,7 @@ def summarize(case, result, sizes, length):
         "saturated_words": sum(field["et"] == model.SUM_MAX for field in fields),
         "counters": result.counters,
         "commits": case.commits,
+        "notes": case.notes,
     }
 
 
@@ -607,6 +613,320 @@ def settings():
     return case
 
 
+# towers and rho
+
+# Only a probe crystal lies above this seed threshold, so the background sets
+# every tower freely and each probe is a candidate of its own.
+PROBE_THRESHOLD = 700
+
+
+def band_of(row):
+    return (row - 2) // 5
+
+
+def tower_crystals(band, tile):
+    return [(row, column) for row in range(2 + 5 * band, 7 + 5 * band)
+            for column in range(TILE_WIDTH * tile, TILE_WIDTH * tile + TILE_WIDTH)]
+
+
+def annulus_towers(band, tile):
+    """The towers around (band, tile) on a ring of copies."""
+    return [(band + dband, (tile + dtile) % model.TILES)
+            for dband in (-1, 0, 1) for dtile in (-1, 0, 1)
+            if (dband, dtile) != (0, 0) and 0 <= band + dband <= 3]
+
+
+def split(rng, total, limits):
+    """Integers, each at most its limit, that add up to total; None if they cannot."""
+    if total < 0 or total > sum(limits):
+        return None
+    if total == 0:
+        return [0] * len(limits)
+    weights = [rng.uniform(0.3, 1.0) if limit else 0.0 for limit in limits]
+    scale = total / sum(weights)
+    values = [min(limit, int(weight * scale)) for weight, limit in zip(weights, limits)]
+    left = total - sum(values)
+    while left:
+        room = [index for index, value in enumerate(values) if value < limits[index]]
+        index = rng.choice(room)
+        step = min(left, limits[index] - values[index], max(1, left // len(room)))
+        values[index] += step
+        left -= step
+    return values
+
+
+def probe_rows(rng, tiles, total, annulus=None, span=(2, 22)):
+    """Rows with one probe crystal in each of tiles and 48 towers that add up
+    to total. With annulus, the towers around probe i add up to annulus[i].
+    Returns the rows and the probes, or None when total cannot be met."""
+    probes = []
+    for tile in tiles:
+        probes.append((rng.randrange(*span), TILE_WIDTH * tile + rng.randrange(TILE_WIDTH),
+                       rng.randrange(PROBE_THRESHOLD + 1, 1024)))
+    floors = {(band_of(row), column // TILE_WIDTH): energy for row, column, energy in probes}
+
+    # towers that one probe's annulus holds alone, and those two probes share
+    alone = {}
+    shared = {}
+    if annulus is not None:
+        for index, tile in enumerate(tiles):
+            if (tile + 1) % model.TILES in tiles:
+                raise ValueError("probes in neighboring tiles %d and %d" % (tile, tile + 1))
+            band = band_of(probes[index][0])
+            for tower in annulus_towers(band, tile):
+                if tower[1] == tile:
+                    alone.setdefault(index, []).append(tower)
+                else:
+                    shared.setdefault(tower, []).append(index)
+    around = {index: [tower for tower, users in shared.items() if index in users] for index in alone}
+    jitter = {tower: rng.uniform(0.8, 1.0) for tower in shared}
+
+    # The share of each annulus carried by the towers that two probes count
+    # sets how low the total can go, so try shares until the total fits.
+    shares = [step / 20 for step in range(21)]
+    rng.shuffle(shares)
+    for share in shares:
+        towers = {}
+        for tower, users in shared.items():
+            towers[tower] = int(share * jitter[tower] * min(annulus[index] / len(around[index]) for index in users))
+        for index, own in alone.items():
+            rest = annulus[index] - sum(towers[tower] for tower in around[index])
+            towers.update(zip(own, split(rng, rest, [model.SUM_MAX] * len(own))))
+        free = [(band, tile) for band in range(4) for tile in range(model.TILES) if (band, tile) not in towers]
+        lowest = [floors.get(tower, 0) for tower in free]
+        extra = split(rng, total - sum(towers.values()) - sum(lowest), [model.SUM_MAX - low for low in lowest])
+        if extra is not None:
+            towers.update((tower, low + value) for tower, low, value in zip(free, lowest, extra))
+            break
+    else:
+        return None
+
+    # crystals, halo rows included, all at or below the threshold but the probes
+    rows = [[0] * model.COLUMNS for _ in range(model.ROWS)]
+    for row in (0, 1, 22, 23):
+        rows[row] = [rng.randrange(PROBE_THRESHOLD // 2) for _ in range(model.COLUMNS)]
+    for row, column, energy in probes:
+        rows[row][column] = energy
+    for (band, tile), value in towers.items():
+        low = floors.get((band, tile), 0)
+        crystals = [(row, column) for row, column in tower_crystals(band, tile) if rows[row][column] <= PROBE_THRESHOLD]
+        raw = value
+        if value == model.SUM_MAX and rng.random() < 0.5:
+            # a full tower is filled past saturation now and then
+            raw = rng.randrange(value, low + PROBE_THRESHOLD * len(crystals) + 1)
+        for (row, column), energy in zip(crystals, split(rng, raw - low, [PROBE_THRESHOLD] * len(crystals))):
+            rows[row][column] = energy
+    return rows, probes
+
+
+def probe_crossing(case, start, tiles, rho, total, alternatives, group, tower_iso, span=(2, 22)):
+    """A crossing whose six candidates lie in tiles and pass or fail the tower
+    isolation by less than one step of rho. A probe fails by 1 to 8 where
+    the alternatives are above rho, and passes by 0 to 7 where they are below.
+    Returns False when the towers cannot add up to total."""
+    rng = case.rng
+    higher = all(alternative > rho for alternative in alternatives)
+    lower = all(alternative < rho for alternative in alternatives)
+    if higher == lower:
+        raise ValueError("alternatives %r on both sides of rho %d" % (alternatives, rho))
+    margins = [rng.randrange(1, 9) if higher else rng.randrange(-7, 1) for _ in tiles]
+    annulus = [8 * rho + tower_iso + margin for margin in margins]
+    built = probe_rows(rng, tiles, total, annulus, span)
+    if built is None:
+        return False
+    crystals, probes = built
+    if tower_sum(crystals) != total:
+        raise RuntimeError("%s: towers of the crossing at %d add up to %d, not %d" % (
+            case.name, start, tower_sum(crystals), total))
+    spots = [(row, column) for row, column, _ in probes]
+    case.feed(start, crystals, case.random_tracks(start, spots, rng.randrange(0, 5)))
+    case.probes.append({"start": start, "tiles": list(tiles), "rho": rho, "alternatives": alternatives,
+                        "group": group, "side": "above" if higher else "below"})
+    return True
+
+
+def tower_sum(rows):
+    return model.process_crossing(rows, [], DEFAULTS._replace(seed_thr=1023), 0, True)[1]
+
+
+def parity_tiles(parity):
+    return list(range(parity, model.TILES, 2))
+
+
+def check_probes(case):
+    """The model's rho for every probe crossing, and the tiles whose tower_pass
+    bit flips when rho is replaced by each alternative."""
+
+    def check(result):
+        records = {record["start"]: record for record in result.accepted}
+        groups = {}
+        for probe in case.probes:
+            record = records.get(probe["start"])
+            if record is None:
+                raise RuntimeError("%s: no output for the probe crossing at %d" % (case.name, probe["start"]))
+            if record["rho"] != probe["rho"]:
+                raise RuntimeError("%s: crossing at %d has rho %d, planned %d" % (
+                    case.name, probe["start"], record["rho"], probe["rho"]))
+            words = record["words"]
+            tiles = sorted(model.decode_word(word)["phi"] // TILE_WIDTH for word in words if word)
+            if tiles != probe["tiles"]:
+                raise RuntimeError("%s: crossing at %d has candidates in tiles %r" % (case.name, probe["start"], tiles))
+            group = groups.setdefault(probe["group"], {"crossings": 0, "rho": [], "others": [], "sides": set(),
+                                                       "above": set(), "below": set()})
+            group["crossings"] += 1
+            group["rho"].append(record["rho"])
+            group["others"] += probe["alternatives"]
+            group["sides"].add(probe["side"])
+            for alternative in probe["alternatives"]:
+                other = model.process_crossing(record["rows"], record["tracks"], record["settings"], alternative, True)[0]
+                flipped = sorted(model.decode_word(word)["phi"] // TILE_WIDTH
+                                 for word, changed in zip(words, other) if (word ^ changed) >> 44 & 1)
+                if flipped != tiles:
+                    raise RuntimeError("%s: crossing at %d with rho %d instead of %d flips tower_pass in tiles %r only" % (
+                        case.name, probe["start"], alternative, record["rho"], flipped))
+                group[probe["side"]].update(flipped)
+
+        # every tile in each group, on each side that the group plans
+        notes = []
+        for name, group in groups.items():
+            for side in group["sides"]:
+                if len(group[side]) != model.TILES:
+                    raise RuntimeError("%s: %s shows a rho %s the right one in tiles %r only" % (
+                        case.name, name, side, sorted(group[side])))
+            notes.append("%s: %d probe crossings on rho %d to %d, tried with %d to %d; "
+                         "tower_pass flips in %d tiles at a higher rho and in %d at a lower one" % (
+                             name, group["crossings"], min(group["rho"]), max(group["rho"]), min(group["others"]),
+                             max(group["others"]), len(group["above"]), len(group["below"])))
+        return notes
+
+    return check
+
+
+def rho_sweep(case):
+    """Probe crossings at several spacings. rho alternates between low and
+    high, so that the previous crossing's rho and the next one lie on the
+    same side of each crossing's own. The tiles go even, odd, odd, even, so
+    that both halves see a wrong rho above and below the right one."""
+    rng = case.rng
+    settings = DEFAULTS._replace(seed_thr=PROBE_THRESHOLD, tower_iso=200)
+    _, arrival = case.commit(case.starts[-1] + 40, settings)
+    ceiling = (model.SUM_MAX - settings.tower_iso - 8) // 8 - 20
+
+    # two crossings lead in with a high rho and then a low one
+    start = arrival + 20
+    stale, rho = rng.randrange(1500, ceiling), rng.randrange(300, 600)
+    for target in (stale, rho):
+        rows, _ = probe_rows(rng, parity_tiles(rng.randrange(2)), 48 * target + rng.randrange(48))
+        case.feed(start, rows)
+        start += PACE
+    start -= PACE
+
+    for index, spacing in enumerate(RHO_SPACINGS):
+        start += spacing
+        group = "spacing %d" % spacing if spacing <= 100 else "long gaps"
+        tiles = parity_tiles((0, 1, 1, 0)[index % 4])
+        if index % 2 == 0:
+            targets = [rho + 1 + int((ceiling - rho) * rng.uniform(0.1, 1.0)) for _ in range(20)]
+            span = (2, 22)
+            nearby = rho + 1
+        else:
+            # A low total needs probes in the middle bands, whose annuli overlap the most.
+            targets = [int(rho * (0.45 + 0.05 * step)) for step in range(11)]
+            span = (7, 17)
+            nearby = rho - 1
+        for target in targets:
+            alternatives = [stale, target, nearby]
+            if probe_crossing(case, start, tiles, rho, 48 * target + rng.randrange(48), alternatives, group,
+                              settings.tower_iso, span):
+                break
+        else:
+            raise RuntimeError("rho: no towers for the crossing at %d" % start)
+        stale, rho = rho, target
+
+    # Past 11 bits, 8 * rho exceeds every annulus and the isolation is 0. A
+    # rho that lost a high bit would leave it far above TOWER_ISO instead.
+    levels = [8192, 8192, 4096, 4096, 2048, 2048]
+    rho = levels[0] + rng.randrange(100)
+    start += PACE
+    rows, _ = probe_rows(rng, parity_tiles(1), 48 * rho + rng.randrange(48))
+    case.feed(start, rows)
+    for index, level in enumerate(levels):
+        start += PACE
+        tiles = parity_tiles(index % 2)
+        for _ in range(40):
+            target = levels[index + 1] + rng.randrange(100) if index + 1 < len(levels) else rng.randrange(300, 1500)
+            total = 48 * target + rng.randrange(48)
+            annulus = [rng.randrange(12000, model.SUM_MAX + 1) for _ in tiles]
+            # probes in the first band leave the most towers free for a large total
+            built = probe_rows(rng, tiles, total, annulus, (2, 7))
+            if built is not None:
+                break
+        else:
+            raise RuntimeError("rho: no towers for the crossing at %d" % start)
+        crystals, probes = built
+        if tower_sum(crystals) != total:
+            raise RuntimeError("rho: towers of the crossing at %d add up to %d, not %d" % (start, tower_sum(crystals), total))
+        case.feed(start, crystals, case.random_tracks(start, [(row, column) for row, column, _ in probes], 3))
+        truncated = sorted({rho & mask for mask in (0x7FF, 0xFFF, 0x1FFF)} - {rho})
+        case.probes.append({"start": start, "tiles": tiles, "rho": rho, "alternatives": truncated,
+                            "group": "rho of 2048 and above", "side": "below"})
+        rho = target
+
+
+RHO_SPACINGS = [26] * 4 + [27] * 4 + [40] * 4 + [100] * 4 + [250, 600, 1500, 400]
+
+
+def reset_sweep(case, cycle):
+    """A core reset in each of cycles 36 to 46 of a crossing with heavy
+    towers, twice, so that the first crossing after the release shows rho 0
+    in the even tiles once and in the odd tiles once."""
+    rng = case.rng
+    settings = DEFAULTS._replace(seed_thr=PROBE_THRESHOLD, tower_iso=150)
+    _, arrival = case.commit(cycle, settings)
+    ceiling = (model.SUM_MAX - settings.tower_iso - 8) // 8 - 20
+
+    start = arrival + 20
+    rows, _ = probe_rows(rng, parity_tiles(0), 48 * rng.randrange(1500, 4000))
+    case.feed(start, rows)
+    before = tower_sum(rows) // 48
+    for offset in range(36, 47):
+        for parity in (0, 1):
+            # One slot stays empty, so that the crossing before is done when the reset comes.
+            killed = start + 2 * PACE
+            if rng.random() < 0.3:
+                total = 48 * model.SUM_MAX
+            else:
+                total = 48 * rng.randrange(1500, 12000)
+            rows, _ = probe_rows(rng, [], total)
+            case.feed(killed, rows)
+            published = tower_sum(rows) // 48
+            release = case.core_reset(killed + offset, 8)
+            quiet_before(case, release)
+            case.request_arrival(release)
+            case.apb(release, model.OP_READ, (model.ADDR_SEED, model.ADDR_ISO)[parity])
+
+            # first crossing after the release, on rho 0
+            start = release + model.READY_CYCLES
+            for _ in range(40):
+                rho = rng.randrange(1200, ceiling)
+                if probe_crossing(case, start, parity_tiles(parity), 0, 48 * rho + rng.randrange(48),
+                                  [1, before, published, rho], "reset at cycle %d" % offset, settings.tower_iso):
+                    break
+            else:
+                raise RuntimeError("core_reset: no towers for the crossing at %d" % start)
+
+            # the next one on the first one's rho, with towers for a large rho before the next reset
+            start += PACE
+            for step in range(7):
+                before = int(rho * (0.6 + 0.05 * step))
+                if probe_crossing(case, start, parity_tiles(1 - parity), rho, 48 * before + rng.randrange(48),
+                                  [0, rho - 1, before], "second crossing after a reset", settings.tower_iso,
+                                  (7, 17)):
+                    break
+            else:
+                raise RuntimeError("core_reset: no towers for the crossing at %d" % start)
+
+
 def rho():
     case = Case("rho", seed=606)
     rng = case.rng
@@ -631,6 +951,8 @@ def rho():
         case.feed(start, rows, tracks)
     case.commit(FIRST_START + PACE * 12, DEFAULTS._replace(tower_iso=60))
     case.commit(FIRST_START + PACE * 21, DEFAULTS._replace(tower_iso=700))
+    rho_sweep(case)
+    case.checks.append(check_probes(case))
     return case
 
 
@@ -942,6 +1264,8 @@ def core_reset():
         end = traffic(case, release + 64, 10, thresholds=(16, case.staging.seed_thr))
         if commits == 1:
             case.commit(release + 120, random_settings(rng)._replace(seed_thr=40))
+    reset_sweep(case, end + 40)
+    case.checks.append(check_probes(case))
     return case
 
 
@@ -1109,6 +1433,8 @@ def main():
         print("    words %d, brem %d, matched %d, saturated ET %d; saturated %s; counters %s" % (
             summary["words"], summary["brem_words"], summary["matched_words"], summary["saturated_words"],
             summary["saturated_detail"], summary["counters"]))
+        for note in summary["notes"]:
+            print("    " + note)
     print("total %d bytes" % total)
 
 

@@ -48,10 +48,16 @@ module egid import egid_pkg::*; (
   localparam int TILE_BITS = TILE_COLUMNS * ET_BITS;
 
   // resets
-  logic tile_rst_n;
-  logic core_rst_n;
-  logic apb_rst_n;
-  logic apb_seen_n;
+  logic [TILE_PAIRS-1:0] tile_rst_n;
+  logic                  feed_rst_n;
+  logic                  timing_rst_n;
+  logic                  tracks_rst_n;
+  logic                  rho_rst_n;
+  logic                  output_rst_n;
+  logic                  config_rst_n;
+  logic [3:0]            status_rst_n;
+  logic                  apb_rst_n;
+  logic                  apb_seen_n;
 
   // settings
   logic        commit;
@@ -95,7 +101,9 @@ module egid import egid_pkg::*; (
   logic                       tile_valid;
   logic                       tile_start;
   logic                       chain_start_valid;
-  logic                       rho_load;
+  logic                       rho_capture;
+  logic                       rho_divide;
+  logic                       rho_publish;
 
   // tracks, towers and rho
   logic [TRACK_BITS-1:0]      tile_trk_data;
@@ -105,7 +113,7 @@ module egid import egid_pkg::*; (
   logic                       tile_trk_clear;
   logic [TILES*SUM_BITS-1:0]  tower_data;
   logic [TILES-1:0]           tower_valid;
-  logic [SUM_BITS-1:0]        rho_value;
+  logic [TILES*SUM_BITS-1:0]  tile_rho;
 
   // tile to tile
   logic [HALO_XTAL_BITS-1:0]  tile_west_in_xtal [TILES];
@@ -133,14 +141,20 @@ module egid import egid_pkg::*; (
   assign scan_out = '0;
 
   egid_reset u_reset (
-    .clk_core   (clk_core),
-    .pclk       (pclk),
-    .rst_core_n (rst_core_n),
-    .presetn    (presetn),
-    .tile_rst_n (tile_rst_n),
-    .core_rst_n (core_rst_n),
-    .apb_rst_n  (apb_rst_n),
-    .apb_seen_n (apb_seen_n)
+    .clk_core     (clk_core),
+    .pclk         (pclk),
+    .rst_core_n   (rst_core_n),
+    .presetn      (presetn),
+    .tile_rst_n   (tile_rst_n),
+    .feed_rst_n   (feed_rst_n),
+    .timing_rst_n (timing_rst_n),
+    .tracks_rst_n (tracks_rst_n),
+    .rho_rst_n    (rho_rst_n),
+    .output_rst_n (output_rst_n),
+    .config_rst_n (config_rst_n),
+    .status_rst_n (status_rst_n),
+    .apb_rst_n    (apb_rst_n),
+    .apb_seen_n   (apb_seen_n)
   );
 
   // pclk domain
@@ -175,7 +189,7 @@ module egid import egid_pkg::*; (
     .pclk               (pclk),
     .apb_rst_n          (apb_rst_n),
     .clk_core           (clk_core),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n         (config_rst_n),
     .apb_seen_n         (apb_seen_n),
     .scan_en            (scan_en),
     .commit             (commit),
@@ -207,7 +221,7 @@ module egid import egid_pkg::*; (
   // core domain
   egid_feed u_feed (
     .clk        (clk_core),
-    .rst_n      (core_rst_n),
+    .rst_n      (feed_rst_n),
     .xtal_data  (xtal_data),
     .xtal_valid (xtal_valid),
     .xtal_start (xtal_start),
@@ -218,7 +232,7 @@ module egid import egid_pkg::*; (
 
   egid_timing u_timing (
     .clk              (clk_core),
-    .rst_n            (core_rst_n),
+    .rst_n            (timing_rst_n),
     .row_valid        (row_valid),
     .row_start        (row_start),
     .settings_pending (settings_pending),
@@ -229,7 +243,9 @@ module egid import egid_pkg::*; (
     .tile_start       (tile_start),
     .cfg_load         (cfg_load),
     .chain_valid      (chain_start_valid),
-    .rho_load         (rho_load),
+    .rho_capture      (rho_capture),
+    .rho_divide       (rho_divide),
+    .rho_publish      (rho_publish),
     .event_crossing   (event_crossing),
     .event_rejected   (event_rejected),
     .event_row_error  (event_row_error)
@@ -237,7 +253,7 @@ module egid import egid_pkg::*; (
 
   egid_tracks u_tracks (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (tracks_rst_n),
     .trk_data      (trk_data),
     .trk_valid     (trk_valid),
     .accept        (accept),
@@ -252,17 +268,20 @@ module egid import egid_pkg::*; (
 
   egid_rho u_rho (
     .clk         (clk_core),
-    .rst_n       (core_rst_n),
+    .tile_rst_n  (tile_rst_n),
+    .rst_n       (rho_rst_n),
     .scan_en     (scan_en),
     .tower_data  (tower_data),
     .tower_valid (tower_valid),
-    .load        (rho_load),
-    .rho_value   (rho_value)
+    .capture     (rho_capture),
+    .divide      (rho_divide),
+    .publish     (rho_publish),
+    .tile_rho    (tile_rho)
   );
 
   egid_status u_status (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (status_rst_n),
     .scan_en         (scan_en),
     .event_crossing  (event_crossing),
     .event_dropped   (event_dropped),
@@ -273,7 +292,7 @@ module egid import egid_pkg::*; (
 
   egid_output u_output (
     .clk         (clk_core),
-    .rst_n       (core_rst_n),
+    .rst_n       (output_rst_n),
     .chain_data  (chain_out_data[TILES-1]),
     .chain_valid (chain_out_valid[TILES-1]),
     .cand_data   (cand_data),
@@ -322,7 +341,7 @@ module egid import egid_pkg::*; (
 
     egid_tile u_tile (
       .clk_core        (clk_core),
-      .rst_core_n      (tile_rst_n),
+      .rst_core_n      (tile_rst_n[k/2]),
       .tile_index      (4'(k)),
       .xtal_data       (row_data[k*TILE_BITS +: TILE_BITS]),
       .xtal_valid      (tile_valid),
@@ -337,7 +356,7 @@ module egid import egid_pkg::*; (
       .cfg_trk_qual    (cfg_trk_qual),
       .cfg_trk_iso     (cfg_trk_iso),
       .cfg_tower_iso   (cfg_tower_iso),
-      .rho_value       (rho_value),
+      .rho_value       (tile_rho[k*SUM_BITS +: SUM_BITS]),
       .trk_data        (tile_trk_data),
       .trk_write       (tile_trk_write),
       .trk_slot        (tile_trk_slot),

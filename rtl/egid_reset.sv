@@ -1,16 +1,23 @@
 // Reset synchronizers and the core reset tree
-module egid_reset (
-  input  logic clk_core,
-  input  logic pclk,
-  input  logic rst_core_n,
-  input  logic presetn,
-  output logic tile_rst_n,
-  output logic core_rst_n,
-  output logic apb_rst_n,
-  output logic apb_seen_n
+module egid_reset import egid_pkg::*; (
+  input  logic                  clk_core,
+  input  logic                  pclk,
+  input  logic                  rst_core_n,
+  input  logic                  presetn,
+  output logic [TILE_PAIRS-1:0] tile_rst_n,
+  output logic                  feed_rst_n,
+  output logic                  timing_rst_n,
+  output logic                  tracks_rst_n,
+  output logic                  rho_rst_n,
+  output logic                  output_rst_n,
+  output logic                  config_rst_n,
+  output logic [3:0]            status_rst_n,
+  output logic                  apb_rst_n,
+  output logic                  apb_seen_n
 );
 
   logic core_sync_n;
+  logic reset_stage;
   logic apb_sync_n;
 
   // raw pins reach only the first synchronizer stage
@@ -42,11 +49,68 @@ module egid_reset (
     .q     (apb_seen_n)
   );
 
-  // The tiles register tile_rst_n once more inside, so our own logic takes
-  // core_rst_n one level later to leave reset in the same cycle as the tiles.
-  always_ff @(posedge clk_core) begin
-    tile_rst_n <= core_sync_n;
-    core_rst_n <= tile_rst_n;
+  // The tiles register their pair's copy once more inside, so our own units
+  // take theirs one level later, behind reset_stage. Both paths are then four
+  // cycles deep and every core register leaves reset in the same cycle.
+  for (genvar p = 0; p < TILE_PAIRS; p++) begin : gen_pair
+    egid_reset_copy u_copy (
+      .clk (clk_core),
+      .d   (core_sync_n),
+      .q   (tile_rst_n[p])
+    );
+  end
+
+  egid_reset_copy u_stage (
+    .clk (clk_core),
+    .d   (core_sync_n),
+    .q   (reset_stage)
+  );
+
+  // one copy per unit of the top
+  egid_reset_copy u_feed_copy (
+    .clk (clk_core),
+    .d   (reset_stage),
+    .q   (feed_rst_n)
+  );
+
+  egid_reset_copy u_timing_copy (
+    .clk (clk_core),
+    .d   (reset_stage),
+    .q   (timing_rst_n)
+  );
+
+  egid_reset_copy u_tracks_copy (
+    .clk (clk_core),
+    .d   (reset_stage),
+    .q   (tracks_rst_n)
+  );
+
+  egid_reset_copy u_rho_copy (
+    .clk (clk_core),
+    .d   (reset_stage),
+    .q   (rho_rst_n)
+  );
+
+  egid_reset_copy u_output_copy (
+    .clk (clk_core),
+    .d   (reset_stage),
+    .q   (output_rst_n)
+  );
+
+  egid_reset_copy u_config_copy (
+    .clk (clk_core),
+    .d   (reset_stage),
+    .q   (config_rst_n)
+  );
+
+  // The status counters keep their clock gates among their own registers, so
+  // each counter gets its own copy.
+  for (genvar i = 0; i < 4; i++) begin : gen_status
+    egid_reset_copy u_copy (
+      .clk (clk_core),
+      .d   (reset_stage),
+      .q   (status_rst_n[i])
+    );
   end
 
   always_ff @(posedge pclk) begin

@@ -1,7 +1,7 @@
 // Status counters of the core
 module egid_status (
   input  logic            clk,
-  input  logic            rst_n,
+  input  logic [3:0]      rst_n,
   input  logic            scan_en,
   input  logic            event_crossing,
   input  logic            event_dropped,
@@ -13,7 +13,7 @@ module egid_status (
   // same order as the registers
   egid_counter u_crossings (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n[0]),
     .scan_en   (scan_en),
     .increment (event_crossing),
     .count     (counts[0])
@@ -21,7 +21,7 @@ module egid_status (
 
   egid_counter u_tracks_dropped (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n[1]),
     .scan_en   (scan_en),
     .increment (event_dropped),
     .count     (counts[1])
@@ -29,7 +29,7 @@ module egid_status (
 
   egid_counter u_rejected (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n[2]),
     .scan_en   (scan_en),
     .increment (event_rejected),
     .count     (counts[2])
@@ -37,7 +37,7 @@ module egid_status (
 
   egid_counter u_row_errors (
     .clk       (clk),
-    .rst_n     (rst_n),
+    .rst_n     (rst_n[3]),
     .scan_en   (scan_en),
     .increment (event_row_error),
     .count     (counts[3])

@@ -2,9 +2,9 @@
 // A start is accepted once the core has been out of reset long enough and the
 // last accepted start is at least CROSSING_INTERVAL cycles back. Two phase
 // counters follow the current and the previous crossing in copy cycles (cycle 0
-// is the start at the south port), and every strobe to the tiles, the rho load
-// and tile 0's chain input are decoded from them. Every strobe falls within
-// twice CROSSING_INTERVAL of its start, so two counters are enough.
+// is the start at the south port), and every strobe to the tiles, the rho
+// steps and tile 0's chain input are decoded from them. Every strobe falls
+// within twice CROSSING_INTERVAL of its start, so two counters are enough.
 module egid_timing import egid_pkg::*; (
   input  logic clk,
   input  logic rst_n,
@@ -18,7 +18,9 @@ module egid_timing import egid_pkg::*; (
   output logic tile_start,
   output logic cfg_load,
   output logic chain_valid,
-  output logic rho_load,
+  output logic rho_capture,
+  output logic rho_divide,
+  output logic rho_publish,
   output logic event_crossing,
   output logic event_rejected,
   output logic event_row_error
@@ -30,7 +32,9 @@ module egid_timing import egid_pkg::*; (
   localparam logic [PHASE_BITS-1:0] PHASE_FIRST = PHASE_BITS'(2);
   localparam logic [PHASE_BITS-1:0] CHAIN_FIRST = PHASE_BITS'(CHAIN_START_CYCLE - 1);
   localparam logic [PHASE_BITS-1:0] CHAIN_LAST = PHASE_BITS'(CHAIN_START_CYCLE + WORDS - 2);
-  localparam logic [PHASE_BITS-1:0] RHO_LOAD = PHASE_BITS'(ISO_LATCH_CYCLE - 1);
+  localparam logic [PHASE_BITS-1:0] RHO_CAPTURE = PHASE_BITS'(RHO_CAPTURE_CYCLE - 1);
+  localparam logic [PHASE_BITS-1:0] RHO_DIVIDE = PHASE_BITS'(RHO_DIVIDE_CYCLE - 1);
+  localparam logic [PHASE_BITS-1:0] RHO_PUBLISH = PHASE_BITS'(RHO_PUBLISH_CYCLE - 1);
 
   // The counter leaves reset with the logic, four cycles after rst_core_n is
   // sampled high, and a start is decided one cycle after the pin, so a start
@@ -107,13 +111,17 @@ module egid_timing import egid_pkg::*; (
       tile_start <= 1'b0;
       cfg_load <= 1'b0;
       chain_valid <= 1'b0;
-      rho_load <= 1'b0;
+      rho_capture <= 1'b0;
+      rho_divide <= 1'b0;
+      rho_publish <= 1'b0;
     end else begin
       tile_valid <= row_valid & in_rows;
       tile_start <= accept;
       cfg_load <= settings_apply;
       chain_valid <= in_range(phase, CHAIN_FIRST, CHAIN_LAST) | in_range(previous_phase, CHAIN_FIRST, CHAIN_LAST);
-      rho_load <= (phase == RHO_LOAD) | (previous_phase == RHO_LOAD);
+      rho_capture <= (phase == RHO_CAPTURE) | (previous_phase == RHO_CAPTURE);
+      rho_divide <= (phase == RHO_DIVIDE) | (previous_phase == RHO_DIVIDE);
+      rho_publish <= (phase == RHO_PUBLISH) | (previous_phase == RHO_PUBLISH);
     end
   end
 

@@ -13,12 +13,14 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
   egid_clock_gate.sv \
   egid_sync.sv \
   egid_counter.sv \
+  egid_reset_copy.sv \
   egid_reset.sv \
   egid_apb.sv \
   egid_config.sv \
   egid_feed.sv \
   egid_timing.sv \
   egid_tracks.sv \
+  egid_rho_stage.sv \
   egid_rho.sv \
   egid_status.sv \
   egid_output.sv \
@@ -68,6 +70,10 @@ export TILE_PITCH = 53.76
 export MACRO_PLACE_HALO = 1.9 0.7
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 0.7
+# Short rows in the 2 um edge gaps hold a buffer for each halo input beside its pin,
+# as the electrical sign-off wants a buffer at every port.
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/top_edge_rows.tcl
+export HALO_BUFFER_CELL = BUFx2_ASAP7_75t_SL
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -148,16 +148,27 @@ proc min_deficit { net_name children sinks deficits } {
   return $best
 }
 
-# Pads a net: count buffers between its driver and all its loads
-proc pad_net { net count } {
+# Pads a net: count buffers between its driver and all its loads, at the driver or,
+# with at = loads, at the middle of the loads
+proc pad_net { net count {at driver} } {
   set driver {}
+  set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
       set driver [$iterm getInst]
+    } else {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
     }
   }
   set box [$driver getBBox]
   set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+  if { $at == "loads" && $xs != {} } {
+    set location [list [ord::dbu_to_microns [expr { [tcl::mathop::+ {*}$xs] / [llength $xs] }]] \
+      [ord::dbu_to_microns [expr { [tcl::mathop::+ {*}$ys] / [llength $ys] }]]]
+  }
   for { set i 0 } { $i < $count } { incr i } {
     # All loads move behind the new buffer, which the net then drives alone; the
     # tool appends a number to the name that it is given.
@@ -195,7 +206,7 @@ proc pad_net { net count } {
 
 # Top-down: a net whose registers all arrive at least one pad early gets as many
 # pads as fit below the earliest of them; its child nets then take what is left.
-proc pad_down { net_name nets children sinks deficits step already } {
+proc pad_down { net_name nets children sinks deficits step already {at driver} } {
   # A net with no register below it (the tree builder's dummy loads) gets nothing.
   set earliest [min_deficit $net_name $children $sinks $deficits]
   if { $earliest >= 1e8 } {
@@ -205,12 +216,12 @@ proc pad_down { net_name nets children sinks deficits step already } {
   set count [expr { int(floor($room / $step)) }]
   set added 0
   if { $count > 0 } {
-    pad_net [dict get $nets $net_name] $count
+    pad_net [dict get $nets $net_name] $count $at
     set added $count
     set already [expr { $already + $count * $step }]
   }
   foreach child [dict get $children $net_name] {
-    incr added [pad_down [$child getName] $nets $children $sinks $deficits $step $already]
+    incr added [pad_down [$child getName] $nets $children $sinks $deficits $step $already $at]
   }
   return $added
 }
@@ -324,9 +335,50 @@ proc balance_clock { clock_net pass } {
   dict for {reg time} $arrivals {
     dict set deficits $reg [expr { $target - $time }]
   }
-  set added [pad_down [$root getName] $nets $children $sinks $deficits $step 0.0]
+  # pclk's pads go among their loads. At the driver, a pad on a leaf net drove the
+  # whole wire to registers spread along the strip (run top_route_8: six u_config
+  # status registers behind one pad at 72.1 ps of clock slew at TT, limit 60 ps).
+  set added [pad_down [$root getName] $nets $children $sinks $deficits $step 0.0 loads]
   set times [dict values $arrivals]
   utl::info FLW 971 [format "%s pass %d: registers from %.1f to %.1f ps, %d pads." $clock_net $pass \
     [tcl::mathfunc::min {*}$times] $target $added]
+  return $added
+}
+
+# Tile pins balanced again on the global routes: each tile tap whose pin arrives
+# more than half a pad before the latest tile pin gets as many pads ahead of it as
+# fill the difference. Returns the number of pads added.
+# The pins were balanced on estimated wires when the tree was built, and in run
+# top_route_8 the tiles' mean arrivals still spread from -20.5 to +17.9 ps around the
+# copy's mean in flat timing, which left 107.8 ps of skew against the 100 ps limit.
+proc pad_tile_pins { pass } {
+  set block [ord::get_db_block]
+  set tiles [egid_tiles $block]
+  set step 18.0
+  set arrivals [lmap tile $tiles { late_arrival "[$tile getName]/clk_core" }]
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set added 0
+  for { set index 0 } { $index < 12 } { incr index } {
+    set count [expr { int(floor(($latest - [lindex $arrivals $index]) / $step + 0.5)) }]
+    if { $count <= 0 } {
+      continue
+    }
+    set tap [$block findInst clk_tile_tap_$index]
+    if { $tap == "NULL" } {
+      utl::error FLW 987 "No clk_tile_tap_$index."
+    }
+    set box [$tap getBBox]
+    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
+    for { set i 0 } { $i < $count } { incr i } {
+      set net [[$tap findITerm A] getNet]
+      set buffer "clk_pad_${::balance_pads}_"
+      insert_buffer -net [$net getName] -load_pins [get_pins [$tap getName]/A] -buffer_cell $::balance_pad_cell \
+        -buffer_name $buffer -net_name ${buffer}net -location $location
+      incr ::balance_pads
+      incr added
+    }
+  }
+  utl::info FLW 988 [format "Tile pins %s: %.1f to %.1f ps, %d pads." $pass \
+    [tcl::mathfunc::min {*}$arrivals] $latest $added]
   return $added
 }

@@ -1,15 +1,76 @@
-# Closing ECO on the routed tile
+# One round of the closing ECO on the routed tile
 # The last hold, slew and port-buffer misses are mended on the routed database,
-# and only the nets whose pins change are routed again.
+# and only the nets whose pins change are routed again. make runs one session a
+# round (ECO_ROUND 1, 2, ...) on the database that the round before wrote, and each
+# session first times it on parasitics extracted from its own routes, at both
+# corners. Rounds go on until the margins below are met, a round gains nothing or
+# the rounds run out; the last line of eco_margins.txt then says "margins met" or
+# "margins short", and make tile-eco fails on the second.
+# In one session, repair after a round's extraction stopped with EST-0104
+# (inconsistent parasitics state), so every round starts from the written database.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
-read_spef $::env(RESULTS_DIR)/6_final.spef
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# Margins on extracted parasitics
+# Sign-off extracts the same routes again with its own via resistances and reads hold
+# a few ps apart from the flow, so hold keeps 5 ps at the fast corner.
+set hold_target 5.0
+set setup_target 0.0
+set edit_rounds 4
+set eco_round $::env(ECO_ROUND)
+set spef $::env(RESULTS_DIR)/6_final.spef
+set log_file $::env(RESULTS_DIR)/eco_margins.txt
+
+# Both corners read the extracted file. Read once, the fast corner kept the
+# estimate, and the flow's final report read hold 6 ps apart from sign-off's.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
-report_check_types -max_slew -violators
+report_check_types -max_slew -max_capacitance -violators
+
+# Figures before this round, and the verdict once the rounds end
+set previous {}
+if { $eco_round == 1 } {
+  set log [open $log_file w]
+  puts $log [format "targets: setup at least %.1f ps, hold at least %.1f ps, no slew or capacitance miss" \
+    $setup_target $hold_target]
+} else {
+  set log [open $log_file r]
+  foreach line [split [read $log] "\n"] {
+    if { [regexp {^before round \d+: setup (\S+) ps, hold (\S+) ps, slew and capacitance (\d+)} $line \
+          -> last_setup last_hold last_electrical] } {
+      set previous [list $last_setup $last_hold $last_electrical]
+    }
+  }
+  close $log
+  set log [open $log_file a]
+}
+set line [format "before round %d: setup %.1f ps, hold %.1f ps, slew and capacitance %d pins" \
+  $eco_round $setup $hold $electrical]
+puts $log $line
+utl::info FLW 972 $line
+
+set met [expr { $setup >= $setup_target && $hold >= $hold_target && $electrical == 0 }]
+set gained 1
+if { $previous != {} } {
+  lassign $previous last_setup last_hold last_electrical
+  set gained [expr { $hold >= $last_hold + 0.5 || $setup >= $last_setup + 0.5 || $electrical < $last_electrical }]
+}
+# The first round always runs, for the scan_out buffers.
+if { $eco_round > 1 && ($met || !$gained || $eco_round > $edit_rounds) } {
+  puts $log [expr { $met ? "margins met" : "margins short" }]
+  close $log
+  exit
+}
+close $log
 
 set block [ord::get_db_block]
 set before {}
@@ -21,9 +82,13 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-# A hold path whose setup slack can't take the whole margin gets what reaches +3 ps
-# (run tile_eco_2: 12 ps short on one halo path with 83 ps of setup slack).
-set ::env(HOLD_FIX_MIN_SLACK) 3
+if { $setup < $setup_target } {
+  repair_timing -setup -setup_margin 0
+}
+# hold_fix.tcl runs in this scope and keeps a loop counter of its own (round).
+# A hold path whose setup slack can't take the whole margin gets what reaches the
+# target (run tile_eco_2: 12 ps short on one halo path with 83 ps of setup slack).
+set ::env(HOLD_FIX_MIN_SLACK) $hold_target
 source $::env(FLOW_SCRIPTS)/hold_fix.tcl
 
 # A scan_out port that shares its net with other loads gets a buffer of its own.
@@ -75,25 +140,18 @@ foreach net [$block getNets] {
     incr touched
   }
 }
-utl::info FLW 970 "Routing $touched nets again."
+utl::info FLW 970 "Round $eco_round: routing $touched nets again."
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$eco_round.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
 
-estimate_parasitics -global_routing
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
 write_db $::env(RESULTS_DIR)/6_final.odb
 write_def $::env(RESULTS_DIR)/6_final.def
 write_verilog $::env(RESULTS_DIR)/6_final.v
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_final.sdc
 
-# Parasitics of the mended layout, for its timing views
+# Parasitics of the mended layout, for the next round and the timing views
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/6_final.spef
-read_spef $::env(RESULTS_DIR)/6_final.spef
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_check_types -max_slew -max_capacitance -violators
+write_spef $spef

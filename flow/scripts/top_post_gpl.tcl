@@ -1,3 +1,3 @@
-# The top after global placement: halo inputs unbuffered, then scan chains stitched
-source $::env(FLOW_SCRIPTS)/halo_direct.tcl
+# The top after global placement: halo input buffers to the edge rows, then scan chains stitched
+source $::env(FLOW_SCRIPTS)/halo_buffers.tcl
 source $::env(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -49,6 +49,18 @@ if { [info exists ::env(TOP_MAX_WIRE_LENGTH)] } {
   top_repair_design
 }
 
+# Tile pins first, since the register taps' targets follow them
+foreach pass {1 2} {
+  global_route -start_incremental
+  set added [pad_tile_pins grt$pass]
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  if { $added == 0 } {
+    break
+  }
+}
+
 report_register_taps
 foreach pass {2 3} {
   global_route -start_incremental
