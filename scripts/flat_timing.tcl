@@ -150,6 +150,105 @@ if { [catch {
   if { $mode == "func" } {
     source [file dirname [file normalize [info script]]]/clock_figures.tcl
   }
+
+  # Tile pin table for the model check
+  # Each tile pin gets the worst slacks of the paths through it. A hierarchical pin
+  # has no timing node, so an input takes those of its loads inside the tile and an
+  # output those of its loads outside. The slacks are taken without CRPR: with it,
+  # a node keeps the required time of its endpoint's worst path, credit included,
+  # which misstates the other paths through the node (44.8 ps of hold at tile 6's
+  # xtal_valid at FF). A path through a tile pin has its common clock point in the
+  # copy's tree, so the model check drops the credit as well.
+  if { $mode == "func" } {
+    set table_file [file join $root build checks flat_pins_$corner.tcl]
+    if { [info exists ::env(FLAT_PIN_TABLE)] } {
+      set table_file $::env(FLAT_PIN_TABLE)
+    }
+    sta::set_crpr_enabled 0
+    set table [open $table_file w]
+    puts $table [list corner $corner]
+    foreach {clock_and_pin pin} [array get ::clock_arrival::chosen] {
+      lassign [split $clock_and_pin ,] clock label
+      puts $table [list reference $clock $label [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+
+    # Register clock arrivals of each tile, midway between early and late
+    set tile_clock {}
+    foreach clock_pin $registers {
+      if { [regexp {^gen_tile\[([0-9]+)\]\.u_tile/} [get_full_name $clock_pin] -> index] } {
+        set late [get_property $clock_pin arrival_max_rise]
+        set early [get_property $clock_pin arrival_min_rise]
+        if { ![string match *INF* $late$early] } {
+          dict lappend tile_clock $index [expr { ($late + $early) / 2.0 }]
+        }
+      }
+    }
+
+    foreach tile $tiles {
+      set prefix [get_full_name $tile]/
+      regexp {^gen_tile\[([0-9]+)\]} $prefix -> index
+      foreach pin [get_pins -of_objects $tile] {
+        set name [string range [get_full_name $pin] [string length $prefix] end]
+        set direction [get_property $pin direction]
+        if { $name in {VDD VSS} } {
+          continue
+        }
+        set loads {}
+        set connected [$pin connected_pin_iterator]
+        while { [$connected has_next] } {
+          set other [$connected next]
+          set inside [string equal -length [string length $prefix] $prefix [get_full_name $other]]
+          if { [$other is_top_level_port] } {
+            if { !$inside && $direction == "output" && [get_property $other direction] == "output" } {
+              lappend loads $other
+            }
+          } elseif { [$other is_leaf] && [get_property $other direction] == "input"
+                     && $inside == ($direction == "input") } {
+            lappend loads $other
+          }
+        }
+        $connected finish
+        set slacks {}
+        foreach property {slack_max slack_min} {
+          set worst INF
+          foreach load $loads {
+            set slack [get_property $load $property]
+            if { ![string match *INF* $slack] && abs($slack) < 1e20 && ($worst == "INF" || $slack < $worst) } {
+              set worst $slack
+            }
+          }
+          lappend slacks $worst
+        }
+        puts $table [list pin $index $name $direction [llength $loads] {*}$slacks]
+      }
+
+      if { ![dict exists $tile_clock $index] } {
+        error "no clocked register in tile $index"
+      }
+      set times [dict get $tile_clock $index]
+      puts $table [list clock $index [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+    }
+    close $table
+
+    # Tile view against flat timing
+    # A second session times the top netlist on the tile's Liberty view, as the copy's
+    # sign-off does, and compares it with this table pin by pin.
+    set ::env(FLAT_PIN_TABLE) $table_file
+    if { ![info exists ::env(TILE_LIB)] } {
+      set ::env(TILE_LIB) [file join $root build egid_tile views egid_tile_[string tolower $corner].lib]
+    }
+    if { ![info exists ::env(MODEL_PIN_REPORT)] } {
+      set ::env(MODEL_PIN_REPORT) [file join [file dirname $table_file] tile_model_pins_$corner.txt]
+    }
+    set passed [expr { ![catch { exec sta -threads [sta::thread_count] -no_splash -exit \
+      [file join $root scripts tile_model_check.tcl] 2>@1 } output] }]
+    foreach line [split $output "\n"] {
+      if { ![string match Warning* $line] && $line != "child process exited abnormally" } {
+        puts $line
+      }
+    }
+    figure "tile view against flat, $corner" [expr { $passed ? "all groups" : "see above" }] "within 10 ps" $passed
+  }
 } message] } {
   puts "FAIL flat timing cannot run: $message"
   exit 1
