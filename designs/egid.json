@@ -2,6 +2,7 @@
   "top": "egid",
   "files": [
     "rtl/egid_pkg.sv",
+    "rtl/egid_top_pkg.sv",
     "rtl/egid_clock_gate.sv",
     "rtl/egid_sync.sv",
     "rtl/egid_window.sv",

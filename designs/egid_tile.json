@@ -30,6 +30,7 @@
   "bench": {
     "top": "egid_tb",
     "files": [
+      "rtl/egid_top_pkg.sv",
       "rtl/egid_counter.sv",
       "rtl/egid_status.sv",
       "rtl/egid_apb.sv",

@@ -114,3 +114,117 @@ Second review
      - high
      - Tile halo, chain and scan inputs carry a -60 ps minimum input delay and outputs a -15 ps minimum output delay (50 ps tile offset, 25 ps derate, 15 ps held by the sender, 10 ps uncertainty on top), so hold delay is placed in the receiving tile behind the pin
      - routed tile sign-off at FF: hold met but for 0.4 ps on one path (run tile_route_1); flat timing of the routed copy at FF not run yet
+
+Review of the first full pass
+-----------------------------
+
+The first routed copy (run top_route_8), the signed-off tile (run tile_eco_3)
+and a clean rebuild of both were read for misses to be fixed at their cause
+(C1 to C9). The three changes of the architecture among them (C1 to C3) were
+then reviewed on their own against the requirements and the specification
+before the RTL or the budgets changed. That review's findings are A1 to A10,
+and the changes below already include their fixes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - C1
+     - One ``rho_value`` register drives the rho pins of twelve tiles across 600 um, and the tower sums of the whole row meet in one adder: the worst path of the copy at sign-off (-33.6 ps, top_route_8) and flat (-56.3 ps), and -87.5 ps on the clean rebuild's tile views. Two trials that moved the unit's back end to the middle (top_grt_5, top_grt_6) overflowed in global routing.
+     - high
+     - Each tile's four towers are added in a register group beside it, two register chains carry the half-row sums to the middle one tile at a time, the middle captures the total in cycle 37, divides in 38 and publishes in 39, and a repeater beside each tile drives its rho pin (every pin by cycle 46, the next ISO latch is at 63 or later). See the specification, section Latency and stores.
+     - bench ``rho`` (spacings of 26, 27, 40 and 100 cycles and long gaps, a wrong or stale rho flips a candidate bit in every tile) and ``workload``, bit-exact; run top_route_9
+   * - C2
+     - The synchronized core reset reaches clock-gate enables across the copy in one cycle (-18.6 ps into a ``u_status`` gate, top_route_8).
+     - medium
+     - 17 registered copies: six tile-pair copies from the synchronizer, and one stage that feeds a copy for each unit and for each status counter. The depth stays four levels, so the minimum reset lengths and the first accepted start (cycle 64) do not change.
+     - bench ``core_reset`` (resets in cycles 36 to 46 of a crossing, starts at 63 and 64) and ``both_resets``; 17 copies in the synthesized netlist; run top_route_9
+   * - C3
+     - The 116 halo inputs of the copy reach the end tiles' pins without a buffer, and the electrical check wants one at every port. No row lies beside these pins.
+     - high
+     - A short row at each halo input pin's height in the 2 um edge gaps, with a tap at both ends, holds that port's buffer (BUFx2, SLVT). The copy edge then leaves about 15 ps for the buffer within the 30 ps of the specification's copy-edge budget (flat slack of the halo inputs before the change: +13.8 ps west, +21.9 ps east at SS).
+     - run top_route_9: port buffers, flat setup and hold of the halo inputs
+   * - C4
+     - The clean rebuild's tile came out of detailed routing different from tile_eco_3, and its closing ECO left hold at -7.1 ps at FF.
+     - high
+     - The closing ECO runs in rounds, one session each, timed on its own extraction at both corners, until setup is at least 0, hold at least +5 ps at the fast corner and no slew or capacitance miss remains, or a round gains nothing. ``make tile-eco`` fails when the margins are short.
+     - clean builds tile_clean_a and tile_clean_b
+   * - C5
+     - Flat timing reads 22.7 ps more than the tile's Liberty view on rho into tile 0 (top_route_8).
+     - medium
+     - Open, see the run records.
+     - flat timing's comparison of each tile port group
+   * - C6
+     - Flat ``clk_core`` skew 107.8 ps at SS (tile means from -20.5 to +17.9 ps around the copy's), ``pclk`` skew 124.7 ps, and six ``pclk`` registers over the clock slew limit behind a pad placed at its net's driver.
+     - medium
+     - The tile pins are padded again on the global routes before the register taps, and ``pclk``'s pads go among their loads.
+     - run top_route_9, flat clock figures
+   * - C7
+     - Five links of the ``pclk`` scan chain reach 372 ps of slew at SS. The chain is one band along the whole north strip, and its snake ordered each half by y, so that consecutive links went back and forth in x.
+     - medium
+     - A band wider than it is tall is ordered west to east. The tile's bands are unchanged.
+     - run top_route_9, slew
+   * - C8
+     - The top's closing ECO (top_eco_3) rerouted 1,103 nets in the north strip and lost 273 ps.
+     - medium
+     - Open: the top's ECO is not yet a targeted stage of make signoff.
+     - none yet
+   * - C9
+     - Each tile chain changes clock-gate group 170 to 240 times, and about 2,800 hold buffers sit on shift paths.
+     - low
+     - The tile is not hardened again for C3 (the copy-edge buffer fits the copy's budget), so chain order is left for area recovery after release.
+     - none
+   * - A1
+     - With the tile-pair reset copies behind the shared stage, the tiles would leave reset one cycle after the top's logic, and a start at pin cycle 63 would be accepted.
+     - high
+     - The tile-pair copies take the synchronizer's output directly, so both paths keep four levels.
+     - bench ``core_reset``: a start at 63 is rejected, at 64 accepted
+   * - A2
+     - Registers with one input are merged by synthesis even with a keep attribute.
+     - medium
+     - Each copy is an instance of a one-flop module kept as a hierarchy.
+     - 17 copies in the synthesized netlist
+   * - A3
+     - One reset copy can't sit near all sixteen ``u_status`` clock gates.
+     - low
+     - One copy for each status counter.
+     - run top_route_9
+   * - A4
+     - The divide's clock gate was enabled from a chain that the change removes, which would have divided the previous crossing's sum.
+     - medium
+     - A phase strobe in cycle 38, one cycle after the capture.
+     - bench ``rho``
+   * - A5
+     - Each hop spans one tile pitch only if the middle sits near tiles 5 and 6, and the trials could not hold the old back end there.
+     - medium
+     - The back end now connects only to the chain ends beside tiles 5 and 6 and to the repeaters there, so placement puts it between them. Each hop's length is read after placement.
+     - run top_route_9
+   * - A6
+     - The rho case ran at 26-cycle spacing only, and core resets at one phase.
+     - low
+     - Spacings of 26, 27, 40 and 100 cycles, long gaps, and core resets in each of cycles 36 to 46.
+     - bench ``rho`` and ``core_reset``
+   * - A7
+     - No buffer can sit beside a halo pin: the edge gaps are blocked and inside the row halo.
+     - high
+     - Rows opened in the two edge gaps only, four sites clear of the die edge and of the tile.
+     - run top_route_9
+   * - A8
+     - The copy-edge budget rests on one run's tile clock offsets. A tile that leads the copy's mean by 25 ps leaves 5 ps for the buffer.
+     - medium
+     - Open: the clock figures do not yet hold tiles 0 and 11 to 10 ps.
+     - flat timing of the halo inputs
+   * - A9
+     - Moving budget into the tile would cost setup inside the frozen tile, which signed off with +8.5 ps.
+     - medium
+     - Not needed: the buffer fits the copy's own budget, and the tile keeps its SDC.
+     - run top_route_9
+   * - A10
+     - Only the 116 halo inputs lack a buffer. Outputs have theirs, and the clock ports belong to the tree.
+     - low
+     - Only the halo inputs get edge-row buffers.
+     - run top_route_9

@@ -1,5 +1,5 @@
 // One EGID copy: twelve tiles in a row and the top-level control
-module egid import egid_pkg::*; (
+module egid import egid_pkg::*, egid_top_pkg::*; (
   input  logic                       clk_core,
   input  logic                       pclk,
   input  logic                       rst_core_n,

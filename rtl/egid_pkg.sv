@@ -5,7 +5,6 @@ package egid_pkg;
   localparam int TRACK_SLOTS = 6;
   localparam int SLOT_BITS = 4;
   localparam int TILES = 12;
-  localparam int TILE_PAIRS = TILES / 2;
   localparam int TILE_COLUMNS = 5;
   localparam int COLUMNS = 60;
   localparam int ROWS = 24;
@@ -32,17 +31,6 @@ package egid_pkg;
   localparam int ISO_LATCH_CYCLE = LIST_END_CYCLE;
   localparam int CHAIN_START_CYCLE = ISO_LATCH_CYCLE + 4;
   localparam int CAND_FIRST_CYCLE = CHAIN_START_CYCLE + 2 * TILES + 1;
-
-  // The row's tower total holds a crossing's sum in cycles 35 to 41, and the
-  // new rho must not reach a tile pin before that crossing's ISO latch.
-  localparam int RHO_CAPTURE_CYCLE = 37;
-  localparam int RHO_DIVIDE_CYCLE = RHO_CAPTURE_CYCLE + 1;
-  localparam int RHO_PUBLISH_CYCLE = RHO_DIVIDE_CYCLE + 1;
-
-  // rho sums of a tile, half the row and the whole row
-  localparam int RHO_TILE_BITS = SUM_BITS + 2;
-  localparam int RHO_HALF_BITS = RHO_TILE_BITS + 3;
-  localparam int RHO_TOTAL_BITS = RHO_HALF_BITS + 1;
 
   // settings defaults
   localparam logic [9:0] SEED_THR_DEFAULT = 10'd16;

@@ -1,5 +1,5 @@
 // Reset synchronizers and the core reset tree
-module egid_reset import egid_pkg::*; (
+module egid_reset import egid_pkg::*, egid_top_pkg::*; (
   input  logic                  clk_core,
   input  logic                  pclk,
   input  logic                  rst_core_n,

@@ -4,7 +4,7 @@
 // tile 6, one link a tile. The middle adds the halves, captures the total S of
 // a crossing, computes floor(S / 48) and publishes it after that crossing's ISO
 // latch, and two repeater chains carry rho back out to every tile's pin.
-module egid_rho import egid_pkg::*; (
+module egid_rho import egid_pkg::*, egid_top_pkg::*; (
   input  logic                      clk,
   input  logic [TILE_PAIRS-1:0]     tile_rst_n,
   input  logic                      rst_n,

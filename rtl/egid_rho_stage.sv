@@ -4,7 +4,7 @@
 // The link adds it to the half-row sum from the outer neighbor and is a register
 // except at the outer tiles, which have no such neighbor. The repeater passes
 // rho from the middle neighbor on to this tile's pin.
-module egid_rho_stage import egid_pkg::*; #(
+module egid_rho_stage import egid_pkg::*, egid_top_pkg::*; #(
   parameter bit OUTER = 1'b0
 ) (
   input  logic                     clk,

@@ -5,7 +5,7 @@
 // is the start at the south port), and every strobe to the tiles, the rho
 // steps and tile 0's chain input are decoded from them. Every strobe falls
 // within twice CROSSING_INTERVAL of its start, so two counters are enough.
-module egid_timing import egid_pkg::*; (
+module egid_timing import egid_pkg::*, egid_top_pkg::*; (
   input  logic clk,
   input  logic rst_n,
   input  logic row_valid,

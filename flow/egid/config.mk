@@ -10,6 +10,7 @@ TILE_VIEWS = $(abspath $(WORK_HOME)/../egid_tile/views)
 # The tile stays a black box, but slang still parses the units that its RTL instantiates.
 export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
   egid_pkg.sv \
+  egid_top_pkg.sv \
   egid_clock_gate.sv \
   egid_sync.sv \
   egid_counter.sv \

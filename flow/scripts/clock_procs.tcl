@@ -345,40 +345,10 @@ proc balance_clock { clock_net pass } {
   return $added
 }
 
-# Tile pins balanced again on the global routes: each tile tap whose pin arrives
-# more than half a pad before the latest tile pin gets as many pads ahead of it as
-# fill the difference. Returns the number of pads added.
-# The pins were balanced on estimated wires when the tree was built, and in run
-# top_route_8 the tiles' mean arrivals still spread from -20.5 to +17.9 ps around the
-# copy's mean in flat timing, which left 107.8 ps of skew against the 100 ps limit.
-proc pad_tile_pins { pass } {
-  set block [ord::get_db_block]
-  set tiles [egid_tiles $block]
-  set step 18.0
+# Late arrivals at the twelve tile clock pins, in index order
+proc report_tile_pins { } {
+  set tiles [egid_tiles [ord::get_db_block]]
   set arrivals [lmap tile $tiles { late_arrival "[$tile getName]/clk_core" }]
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set added 0
-  for { set index 0 } { $index < 12 } { incr index } {
-    set count [expr { int(floor(($latest - [lindex $arrivals $index]) / $step + 0.5)) }]
-    if { $count <= 0 } {
-      continue
-    }
-    set tap [$block findInst clk_tile_tap_$index]
-    if { $tap == "NULL" } {
-      utl::error FLW 987 "No clk_tile_tap_$index."
-    }
-    set box [$tap getBBox]
-    set location [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]]]
-    for { set i 0 } { $i < $count } { incr i } {
-      set net [[$tap findITerm A] getNet]
-      set buffer "clk_pad_${::balance_pads}_"
-      insert_buffer -net [$net getName] -load_pins [get_pins [$tap getName]/A] -buffer_cell $::balance_pad_cell \
-        -buffer_name $buffer -net_name ${buffer}net -location $location
-      incr ::balance_pads
-      incr added
-    }
-  }
-  utl::info FLW 988 [format "Tile pins %s: %.1f to %.1f ps, %d pads." $pass \
-    [tcl::mathfunc::min {*}$arrivals] $latest $added]
-  return $added
+  utl::info FLW 988 [format "Tile pins from %.1f to %.1f ps: %s." [tcl::mathfunc::min {*}$arrivals] \
+    [tcl::mathfunc::max {*}$arrivals] [lmap time $arrivals { format %.1f $time }]]
 }

@@ -18,11 +18,8 @@ foreach row [$block getRows] {
   }
 }
 
-set moved 0
-foreach bterm [$block getBTerms] {
-  if { ![regexp {^(west|east)_in_} [$bterm getName] -> side] } {
-    continue
-  }
+# The port buffer of each halo input
+proc halo_buffer { bterm } {
   set buffers {}
   foreach iterm [[$bterm getNet] getITerms] {
     set inst [$iterm getInst]
@@ -33,7 +30,53 @@ foreach bterm [$block getBTerms] {
   if { [llength $buffers] != 1 } {
     utl::error FLW 985 "[$bterm getName] drives [llength $buffers] buffers, expected one."
   }
-  set buffer [lindex $buffers 0]
+  return [lindex $buffers 0]
+}
+
+set halo_inputs {}
+foreach bterm [$block getBTerms] {
+  if { [regexp {^(west|east)_in_} [$bterm getName]] } {
+    lappend halo_inputs $bterm
+  }
+}
+
+# Timing-driven global placement may have put repeaters behind a buffer where it
+# stood in a strip (place5776, a BUFx12f in the south strip, in the first run of
+# these rows). They go first, in one call: after the odb edits below the resizer
+# stops with EST-0104.
+set repeaters {}
+foreach bterm $halo_inputs {
+  set net [[[halo_buffer $bterm] findITerm Y] getNet]
+  while { 1 } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] != 1 } {
+      utl::error FLW 990 "[$net getName] behind [$bterm getName]'s buffer has [llength $loads] loads."
+    }
+    set load [[lindex $loads 0] getInst]
+    if { [[$load getMaster] isBlock] } {
+      break
+    }
+    if { ![string match BUF* [[$load getMaster] getName]] } {
+      utl::error FLW 991 "[$bterm getName] reaches its tile through [$load getName]."
+    }
+    lappend repeaters [$load getName]
+    set net [[$load findITerm Y] getNet]
+  }
+}
+if { $repeaters != {} } {
+  remove_buffers {*}$repeaters
+}
+utl::info FLW 992 "Removed [llength $repeaters] repeaters behind halo input buffers."
+
+set moved 0
+foreach bterm $halo_inputs {
+  regexp {^(west|east)_} [$bterm getName] -> side
+  set buffer [halo_buffer $bterm]
 
   # Nearest free edge row on the pin's side
   set box [[lindex [$bterm getBPins] 0] getBBox]

@@ -49,17 +49,11 @@ if { [info exists ::env(TOP_MAX_WIRE_LENGTH)] } {
   top_repair_design
 }
 
-# Tile pins first, since the register taps' targets follow them
-foreach pass {1 2} {
-  global_route -start_incremental
-  set added [pad_tile_pins grt$pass]
-  detailed_placement
-  global_route -end_incremental -allow_congestion
-  estimate_parasitics -global_routing
-  if { $added == 0 } {
-    break
-  }
-}
+# The tile pins keep the balance of the tree step. Padded again here (pad_tile_pins),
+# their spread on the global routes grew from 30.0 to 39.1 ps after one pass of 12
+# pads in trial top_grt_7: the incremental routes of the trunk nets moved the pins
+# that had no pad.
+report_tile_pins
 
 report_register_taps
 foreach pass {2 3} {
