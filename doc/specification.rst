@@ -452,12 +452,24 @@ the tile row at y = 3.36 um, both on the 48 nm grid of the M4 and M5
 tracks, so that the tiles' pins lie on the top's tracks. Tile 11 then ends 1.984 um from the
 copy's east edge, and two abutted copies continue the same 4 um channel and
 the same pitch (12 x 53.76 = 645.12 um). A south strip of 8 rows (y = 0.27
-to 2.43 um) and a north strip of 15 rows (y = 163.35 to 167.40 um) hold the
+to 2.43 um) and a north strip of 19 rows (y = 163.35 to 168.48 um) hold the
 top's cells. The rows between the strips and the tiles reach into the
-tiles' 0.7 um row halo and are removed. The copy is 645.12 by 167.88 um
-(3.84 to 1), and its rows span 167.13 um of that height. Both levels keep
-their core one row inside the die at the south and north edges, so that the
-outer power rails keep their vias.
+tiles' 0.7 um row halo and are removed. The copy is 645.12 by 168.96 um
+(3.82 to 1, 108,999.5 um2), and its rows span 168.21 um of that height.
+Both levels keep their core one row inside the die at the south and north
+edges, so that the outer power rails keep their vias.
+
+The north strip had 15 rows at RTL freeze, and the copy was 167.88 um tall
+(108,303 um2). The rho unit's registers beside every tile and the reset
+copies (see Latency and stores, and Clocks, resets and modes) added about
+4,700 cells to the strips, and with 15 rows global routing had not cleared
+its overflow after 48 extra iterations (run top_route_9). The four rows that
+the outline's limit of 109,000 um2 leaves went to the north strip, and
+global routing then cleared in 7 (run top_route_10).
+
+Each halo input of the copy has a row of its own in the 2 um gap between
+the die edge and tile 0 or tile 11, at its pin's height, with a tap at both
+ends and the port's buffer between them.
 
 The first cut was 45.92 by 143.64 um, sized for 26,000 cells. The first
 synthesis gave 34,845 tile cells at ``TRACK_SLOTS`` = 8 and 30,830 at 6, so

@@ -57,12 +57,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/egid_tile_ff.lib
 export TYP_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/egid_tile_tt.lib
 
 # floorplan
-# South strip of 8 rows from y 0.27, the tile row at y 3.36 and a north strip of 16 rows
-# from y 163.29. The core stops a row inside the die at the south and north edges, so
+# South strip of 8 rows from y 0.27, the tile row at y 3.36 and a north strip of 19 rows
+# from y 163.35. The core stops a row inside the die at the south and north edges, so
 # that the outer rails lie inside the die and keep their vias.
 # The tiles sit on the M4 and M5 track grids, so that their pins are on the top's tracks.
-export DIE_AREA = 0 0 645.12 167.88
-export CORE_AREA = 0 0.27 645.12 167.61
+# The north strip took the four rows that the outline's limit leaves (108,999.5 of
+# 109,000 um2): with 15 rows, the rho unit's registers beside every tile left global
+# routing overflowing after 48 extra iterations (run top_route_9).
+export DIE_AREA = 0 0 645.12 168.96
+export CORE_AREA = 0 0.27 645.12 168.69
 export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
