@@ -98,7 +98,7 @@ $(ECO)/6_final.gds: $(BUILD)/egid_tile/results/6_final.odb flow/scripts/eco.tcl 
 	cp $(ECO)/6_1_merged.gds $(ECO)/6_final.gds
 
 # Timing views, one corner a session. The landing checks use views of the placed tile.
-view_sdc = VIEW_SDC=$(CURDIR)/flow/egid_tile/func.sdc TIMING_VIEW=1
+view_sdc = VIEW_SDC=$(CURDIR)/flow/egid_tile/view.sdc VIEW_SIGNOFF=1
 top_view_sdc = VIEW_SDC=$(CURDIR)/flow/egid/func.sdc TIMING_VIEW=1
 define write_views
 	$(call run,$(2),flow/scripts/write_abstract.tcl,views_lef) VIEW_STAGE=$(1) $(3)
@@ -118,8 +118,10 @@ tile-views: tile-eco-layout
 $(TILE_VIEW_LIB): $(ECO)/6_final.gds
 	$(call write_views,6_final,egid_tile,$(view_sdc) RESULTS_DIR=$(ECO))
 
+# The placed tile has no extracted parasitics, which VIEW_SIGNOFF reads, so its views
+# keep the plain write.
 tile-views-placed: tile-place
-	$(call write_views,3_place,egid_tile,$(view_sdc))
+	$(call write_views,3_place,egid_tile,VIEW_SDC=$(CURDIR)/flow/egid_tile/func.sdc TIMING_VIEW=1)
 	# These are not the routed views: the next tile-views writes those again.
 	touch -d @0 $(TILE_VIEW_LIB)
 

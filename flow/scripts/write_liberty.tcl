@@ -7,10 +7,10 @@ foreach library $::env($libraries) {
   read_liberty $library
 }
 
-# Driver delays into the view's pins (run in sta by VIEW_SIGNOFF below)
+# Driver delays and slews into the view's pins (run in sta by VIEW_SIGNOFF below)
 # The view is wrapped in a netlist whose ports drive its pins under the view SDC, and
-# each pin's arrival is then its driver's delay into the pin's lumped capacitance, as
-# a parent that instantiates the view will time it.
+# each pin's arrival and slew are then those of its driver into the pin's lumped
+# capacitance, as a parent that instantiates the view will time it.
 if { [info exists ::env(VIEW_DRIVERS)] } {
   set view $::env(VIEW_DRIVERS)
   read_liberty $view
@@ -55,7 +55,8 @@ if { [info exists ::env(VIEW_DRIVERS)] } {
     sta::worst_slack_cmd max
     foreach port [all_inputs] {
       set name [get_full_name $port]
-      set vertex [lindex [[sta::find_pin u_view/$name] vertices] 0]
+      set pin [sta::find_pin u_view/$name]
+      set vertex [lindex [$pin vertices] 0]
       foreach edge {rise fall} {
         set offset 0.0
         if { [dict exists $edges $name] } {
@@ -71,6 +72,9 @@ if { [info exists ::env(VIEW_DRIVERS)] } {
           if { [llength $times] > 0 } {
             set time [sta::time_sta_ui [tcl::mathfunc::$side {*}$times]]
             puts $stream [join [list $name $edge $side $kind $time] \t]
+          }
+          if { $kind == "derated" } {
+            puts $stream [join [list $name $edge $side slew [get_property $pin slew_${side}_$edge]] \t]
           }
         }
       }
@@ -139,7 +143,7 @@ if { $signoff } {
   proc driver { name edge side kind } {
     global drivers view
     if { ![dict exists $drivers $name $edge $side $kind] } {
-      utl::error FLW 965 "No $kind $side $edge driver delay into $name of $view."
+      utl::error FLW 965 "The wrapper of $view gave no $kind $side $edge figure for the driver of $name."
     }
     return [dict get $drivers $name $edge $side $kind]
   }
@@ -184,56 +188,114 @@ if { $signoff } {
     dict set clocks [get_full_name [lindex [get_property $clock sources] 0]] $clock
   }
 
-  # Checks with the derates, one clock at a time
-  # The view's setup and hold values are nominal, so a parent that derates only its
-  # delays would read them 0.05 of data delay and capture latency short. Each is timed
-  # again from an input delay of 0 on the pin: the largest data arrival less capture
-  # latency plus library setup, or capture latency less arrival plus hold. A path under
-  # set_max_delay -ignore_clock_latency (the resets) counts without the latency, as the
-  # SDC bounds it.
+  # Checks with the derates, one clock at a time, over the slew at the pin
+  # The view's setup and hold values are nominal scalars at the slew of the SDC's BUFx4.
+  # A parent that derates only its delays would read them 0.05 of data delay and capture
+  # latency short, and a slow edge from a long wire would find them optimistic (by up to
+  # 60 ps on the tiles' settings and track pins in copy run top_route_8, whose edges
+  # arrive at up to 200 ps). Each check is timed again from an input delay of 0 on the
+  # pin: the largest data arrival less capture latency plus library setup, or capture
+  # latency less arrival plus hold. A path under set_max_delay -ignore_clock_latency
+  # (the resets) counts without the latency, as the SDC bounds it.
   set checks {}
   foreach group $groups {
     if { [regexp {^(setup|hold)_(rising|falling)$} [dict get $group type]] } {
       dict lappend checks [dict get $group related] [dict get $group pin]
     }
   }
-  set measured {}
-  dict for {name clock} $clocks {
-    if { ![dict exists $checks $name] } {
-      continue
-    }
-    set inputs [get_ports [lsort -unique [dict get $checks $name]]]
-    set_input_delay 0 -clock $clock $inputs
-    foreach port $inputs {
-      set pin [get_full_name $port]
-      foreach edge {rise fall} {
-        foreach delay {max min} {
-          set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay \
-            -group_path_count 1000000 -endpoint_path_count 1]
-          foreach end $ends {
-            set arrival [sta::time_sta_ui [$end data_arrival_time]]
-            set latency [sta::time_sta_ui [$end target_clk_delay]]
-            set margin [sta::time_sta_ui [$end margin]]
-            set capture [dict get {^ rise v fall} [[$end target_clk_edge] transition]]
-            if { [$end is_path_delay] && $delay == "max" } {
-              set value [expr { $arrival + $margin - [driver $pin $edge max derated] }]
-            } elseif { $delay == "max" } {
-              set value [expr { $arrival - $latency + $margin - [driver $pin $edge max derated]
-                                + [driver $name $capture min derated] }]
-            } else {
-              set value [expr { $latency - $arrival + $margin + [driver $pin $edge min derated]
-                                - [driver $name $capture max derated] }]
+
+  # Worst value of each check arc
+  # With the SDC's drivers in place, a value loses the driver's delay into the pin
+  # capacitance, as a parent adds it again.
+  proc check_values { driven } {
+    global clocks checks
+    set worst {}
+    dict for {name clock} $clocks {
+      if { ![dict exists $checks $name] } {
+        continue
+      }
+      set inputs [get_ports [lsort -unique [dict get $checks $name]]]
+      set_input_delay 0 -clock $clock $inputs
+      foreach port $inputs {
+        set pin [get_full_name $port]
+        foreach edge {rise fall} {
+          foreach delay {max min} {
+            set ends [find_timing_paths -${edge}_from $port -to $clock -path_delay $delay \
+              -group_path_count 1000000 -endpoint_path_count 1]
+            set data 0.0
+            if { $driven && [llength $ends] > 0 } {
+              set data [driver $pin $edge $delay derated]
             }
-            set type [dict get {max setup min hold} $delay]_[dict get {rise rising fall falling} $capture]
-            set key [list $pin $name $type $edge]
-            if { ![dict exists $measured $key] || $value > [dict get $measured $key] } {
-              dict set measured $key $value
+            foreach end $ends {
+              set arrival [sta::time_sta_ui [$end data_arrival_time]]
+              set latency [sta::time_sta_ui [$end target_clk_delay]]
+              set margin [sta::time_sta_ui [$end margin]]
+              set capture [dict get {^ rise v fall} [[$end target_clk_edge] transition]]
+              if { [$end is_path_delay] && $delay == "max" } {
+                set value [expr { $arrival + $margin - $data }]
+              } elseif { $delay == "max" } {
+                set value [expr { $arrival - $latency + $margin - $data + [driver $name $capture min derated] }]
+              } else {
+                set value [expr { $latency - $arrival + $margin + $data - [driver $name $capture max derated] }]
+              }
+              set type [dict get {max setup min hold} $delay]_[dict get {rise rising fall falling} $capture]
+              set key [list $pin $name $type $edge]
+              if { ![dict exists $worst $key] || $value > [dict get $worst $key] } {
+                dict set worst $key $value
+              }
             }
           }
         }
       }
+      unset_input_delay -clock $clock $inputs
     }
-    unset_input_delay -clock $clock $inputs
+    return $worst
+  }
+  set anchors [check_values 1]
+
+  # Tables over ideal edges at the pin
+  # An input with a driving cell ignores set_input_transition, so the checked pins lose
+  # their drivers here and get those of the SDC back after the tables.
+  write_sdc $view.sdc
+  set file [open $view.sdc]
+  set drives [lsearch -all -inline [split [read $file] "\n"] "set_driving_cell *"]
+  close $file
+  file delete $view.sdc
+  set checked [get_ports [lsort -unique [concat {*}[dict values $checks]]]]
+  foreach port $checked {
+    sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+  }
+  set check_slews {10 20 40 80 120 160 240}
+  set measured {}
+  foreach slew $check_slews {
+    set_input_transition $slew $checked
+    dict for {key value} [check_values 0] {
+      dict lappend measured $key $value
+    }
+  }
+  foreach line $drives {
+    eval $line
+  }
+
+  # Each table is moved to pass through the driven value at the driver's slew into the
+  # pin capacitance. A parent sees that capacitance lumped at the pin, while the level's
+  # own wire behind a pin shields part of it (up to 35 fF on the copy's scan_in pins,
+  # which read 25 ps pessimistic without the move).
+  proc interpolate { indices values index } {
+    set last [expr { [llength $indices] - 2 }]
+    for { set i 0 } { $i < $last && $index > [lindex $indices [expr { $i + 1 }]] } { incr i } {}
+    lassign [lrange $indices $i [expr { $i + 1 }]] low high
+    lassign [lrange $values $i [expr { $i + 1 }]] low_value high_value
+    return [expr { $low_value + ($high_value - $low_value) * ($index - $low) / ($high - $low) }]
+  }
+  dict for {key values} $measured {
+    lassign $key pin related type edge
+    if { [llength $values] != [llength $check_slews] || ![dict exists $anchors $key] } {
+      utl::error FLW 973 "The $type arc of $pin in $view has a derated path at only some slews or drives."
+    }
+    set slew [driver $pin $edge [dict get {setup max hold min} [lindex [split $type _] 0]] slew]
+    set shift [expr { [dict get $anchors $key] - [interpolate $check_slews $values $slew] }]
+    dict set measured $key [lmap value $values { expr { $value + $shift } }]
   }
 
   # Nominal delays from here on
@@ -385,8 +447,12 @@ if { $signoff } {
           if { ![dict exists $measured $key] } {
             utl::error FLW 966 "No derated path for the $type arc of $pin in $view."
           }
+          set index [expr { [dict get $tables $table first] - $start }]
+          lset body $index [string map {(scalar) (check_slew)} [lindex $body $index]]
           set index [expr { [dict get $tables $table values] - $start }]
-          lset body $index [values [lindex $body $index] [list [dict get $measured $key]]]
+          set line [lindex $body $index]
+          regexp {^\s*} $line indent
+          lset body $index "${indent}index_1(\"[join $check_slews {, }]\");\n[values $line [dict get $measured $key]]"
           dict unset measured $key
         }
       }
@@ -465,18 +531,25 @@ if { $signoff } {
   # no capacitance of its own.
   regsub -all {(pin\("[^"]+"\) \{\n\s*direction : output;\n\s*capacitance : )[-0-9.]+;} $text {\10.0000;} text
 
+  # Table template of the checks
+  set template [list "lu_table_template(check_slew) \{" "  variable_1 : constrained_pin_transition;" \
+    "  index_1(\"[join $check_slews {, }]\");" "\}"]
+  if { [regsub {\n([ \t]*)(lu_table_template|type|cell)\s*\(} $text "\n\\1[join $template "\n\\1"]\n&" text] != 1 } {
+    utl::error FLW 974 "No library group ahead of the cells in $view."
+  }
+
   # Notes for the reader of the view
   set notes [list \
-    "Input arcs count from a BUFx4_ASAP7_75t_R driving each pin, as the SDC's budgets assume. Another driver moves them by the difference of its delay into the pin capacitance (an estimate)." \
+    "Setup and hold are tables over the transition at the pin, from the pin on. Combinational arcs from an input count from a BUFx4_ASAP7_75t_R driving the pin, as the SDC's budgets assume. Another driver moves them by the difference of its delay into the pin capacitance (an estimate)." \
     "Each arc to an output comes twice, under conditions that always hold: the longer for setup, the shorter for hold."]
   regsub {\n} $text "\n[join [lmap note $notes { format "  /* %s */" $note }] "\n"]\n" text
 }
 
 # Input slew limit
-# The setup and hold values of the view are scalars, taken at the drive of the SDC's
-# BUFx4, and the input buffers inside the level slow down as the slew at the pin
-# grows. A limit of half the kit's 320 ps makes the parent buffer its long nets to
-# these pins (run top_route_3 brought the rho broadcast to tile 0 at 1.2 ns).
+# The input buffers inside the level slow down as the slew at the pin grows, which the
+# setup and hold values follow only with VIEW_SIGNOFF, and then up to 240 ps. A limit of
+# half the kit's 320 ps makes the parent buffer its long nets to these pins (run
+# top_route_3 brought the rho broadcast to tile 0 at 1.2 ns).
 set count [regsub {\n(\s*)time_unit\s*:[^\n]*\n} $text "&\\1default_max_transition : 160.0;\n" text]
 if { $count != 1 } {
   utl::error FLW 963 "No time_unit line in $view."
