@@ -128,3 +128,36 @@ The rebuild of tile_route_2 after a comment-only change to the clock wire
 hook (its content now reads the layer from CLOCK_WIRE_LAYER, M5 when unset,
 as before) was stopped in detailed routing; the routed results of
 tile_route_2 were kept and the ECO run from them by its own target.
+
+tile_clean_a and tile_clean_b
+-----------------------------
+
+Two clones of commit 5ff1ffa, each with an empty build folder and an empty
+environment (``env -i``, HOME empty), built the tile with ``make
+tile-final`` at NUM_CORES = 4, side by side. The synthesized netlists of
+both, of the kept build of tile_route_2 (routed at NUM_CORES = 8) and of the
+earlier clean build (commit 02e1f92, section Clean build of the top's
+record) are identical once the checkout's path is taken out of their source
+attributes. The databases of every stage up to the clock tree were byte for
+byte the same in both clones and in the kept build (the flow's own sha1 of
+each ``.odb``). The global-routing databases of the two clones differed in
+their bytes, but their DEF and route guides were identical, and so were the
+routed databases (``5_2_route.odb``) and the final DEF and netlist of both
+clones, byte for byte, and both equal tile_route_2's.
+
+The bytes of the databases still vary from run to run where DEF and guides
+do not. A change to ``egid_pkg`` (constants of the copy's rho unit, since
+moved to ``egid_top_pkg``) sent both clones back to synthesis. This second
+pass gave the same netlist, but databases whose sha1 from global placement
+on equal those of the earlier clean build and not those of the first pass
+(and its two global-routing databases again differed from each other),
+while their DEF and guides equal the first pass's. The earlier clean build
+is the one whose detailed routing came out different from tile_route_2's.
+So the router reads some state of the database that DEF and guides don't
+show and that the flow does not fix from run to run. We have not found
+which. The first difference is in the database of global placement (stage
+3_3, which also runs our scan stitch), and every thread count comes from
+NUM_CORES. The second pass was stopped after global routing, and the
+closing ECO was run on the first pass's routed tile (commit 8996f47,
+``make -o tile-final tile-views`` and ``make tile-eco``), whose margins
+make tile-eco now enforces whichever routes the router gives.

@@ -15,10 +15,11 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # Margins on extracted parasitics
-# Sign-off extracts the same routes again with its own via resistances and reads hold
-# a few ps apart from the flow, so hold keeps 5 ps at the fast corner.
+# Sign-off extracts the same routes again with its own via resistances and reads
+# slack a few ps apart from the flow: the clean build tile_clean_a met setup +4.5 ps
+# and hold +8.5 ps here, and sign-off read setup -2.2 ps on its layout.
 set hold_target 5.0
-set setup_target 0.0
+set setup_target 8.0
 set edit_rounds 4
 set eco_round $::env(ECO_ROUND)
 set spef $::env(RESULTS_DIR)/6_final.spef
@@ -83,7 +84,7 @@ remove_fillers
 global_route -start_incremental
 repair_design
 if { $setup < $setup_target } {
-  repair_timing -setup -setup_margin 0
+  repair_timing -setup -setup_margin $setup_target
 }
 # hold_fix.tcl runs in this scope and keeps a loop counter of its own (round).
 # A hold path whose setup slack can't take the whole margin gets what reaches the

@@ -74,6 +74,7 @@ if { $repeaters != {} } {
 utl::info FLW 992 "Removed [llength $repeaters] repeaters behind halo input buffers."
 
 set moved 0
+set halo_buffers {}
 foreach bterm $halo_inputs {
   regexp {^(west|east)_} [$bterm getName] -> side
   set buffer [halo_buffer $bterm]
@@ -99,11 +100,18 @@ foreach bterm $halo_inputs {
   lassign [$row getOrigin] x row_y
   $buffer setLocation [expr { $x + $tap_width }] $row_y
   $buffer setPlacementStatus FIRM
-  set_dont_touch [get_cells [$buffer getName]]
+  lappend halo_buffers [$buffer getName]
   incr moved
 }
 if { $moved == 0 } {
   utl::error FLW 950 "No buffer on a halo input port."
+}
+# The new master's supply pins join the rails' nets before the buffers become
+# dont_touch, which global_connect skips (ODB-0383): run top_route_10 left their 232
+# supply pins on no net (sign-off grid and IR).
+global_connect
+foreach name $halo_buffers {
+  set_dont_touch [get_cells $name]
 }
 utl::info FLW 951 "Moved $moved halo input buffers to the edge rows."
 
