@@ -332,5 +332,5 @@ signoff: tile-eco-layout
 	$(MAKE) --no-print-directory tile-eco || status=1; \
 	$(MAKE) --no-print-directory -k -j2 signoff-tile top-final || status=1; \
 	$(MAKE) --no-print-directory -o signoff-tile signoff-top || status=1; \
-	$(MAKE) --no-print-directory -k -j2 flat-timing floorplan-figures scan-shift four-state two-copy || status=1; \
+	$(MAKE) --no-print-directory -k -j2 flat-timing floorplan-figures scan-shift four-state two-copy model-agreement || status=1; \
 	exit $$status

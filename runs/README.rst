@@ -44,6 +44,12 @@ top_route_7               top     sign-off    -26.1        -86.0     -0.3      0
 top_grt_5                 top     clock tree  -13.9        n/a       +5.9      >0     n/a      n/a   n/a         rho back end in a region; GRT stopped
 top_grt_6                 top     clock tree  +10.7        n/a       +4.6      >0     n/a      n/a   n/a         rho back end held mid-strip; GRT stopped
 top_route_8               top     sign-off    -33.6        -83.8     +9.6      0      0        n/a   11,958 own  scan_out buffers, pclk padded
+top_grt_7                 top     global rt   -28.5        n/a       +11.5     0      n/a      n/a   n/a         trial: halo buffers in edge rows, old RTL
+top_route_9               top     global rt   n/a          n/a       n/a       >0     n/a      n/a   n/a         rho along the row; stopped, overflow
+top_route_10              top     sign-off    -52.2        -193.2    +1.6      0      0        n/a   16,548 own  north strip 19 rows
+top_route_11              top     placement   n/a          n/a       n/a       n/a    n/a      n/a   n/a         rho groups moved; DPL-0036
+tile_clean_a              tile    sign-off    -2.2         -3.2      pass      0      0        n/a   n/a          clean build, ECO in rounds
+tile_clean_b              tile    ECO         +4.5         n/a       +8.5      n/a    n/a      n/a   n/a          clean build, same as tile_clean_a
 ========================= ======= =========== ============ ========= ========= ====== ======== ===== =========== ===============================
 
 Cells are placed standard cells without taps. Utilization counts cells and

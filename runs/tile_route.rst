@@ -161,3 +161,27 @@ NUM_CORES. The second pass was stopped after global routing, and the
 closing ECO was run on the first pass's routed tile (commit 8996f47,
 ``make -o tile-final tile-views`` and ``make tile-eco``), whose margins
 make tile-eco now enforces whichever routes the router gives.
+
+The closing ECO in rounds (eco.tcl of commit 3a2dd3d, NUM_CORES = 4) gave
+the same figures in both clones, and the same mended DEF and netlist byte
+for byte::
+
+    before round 1: setup 4.2 ps, hold -14.5 ps, slew and capacitance 0 pins
+    before round 2: setup -5.9 ps, hold 9.8 ps, slew and capacitance 0 pins
+    before round 3: setup 4.5 ps, hold 8.5 ps, slew and capacitance 0 pins
+    margins met
+
+Round 1 fixed hold with 384 buffers on 382 pins and cost setup, round 2
+repaired setup, and round 3 found the margins met. The sign-off command on
+tile_clean_a's mended layout (with the earlier pending row of the tile
+taken out of that clone's list) passed every check but one::
+
+    FAIL  slack   setup/func/SS: -2.2 ps, chain_in_valid to u_chain/entry[230]; 3 of 8,088 endpoints, 3.2 ps in all
+    hold passes at every corner in both modes; DRC, LVS, IR and the rest pass
+
+The flow's extraction read setup 6.7 ps better than sign-off's on this
+layout, so the ECO now keeps setup at +8 ps (commit bbec3ed), which the
+next clean build has to show. The sign-off command on tile_eco_3 again,
+after the copy's RTL files that the tile's bench reads had changed, failed
+only on its pending row, under which nothing failed any more, and the row
+is removed.

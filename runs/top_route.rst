@@ -664,3 +664,57 @@ What the clean build gave:
 The copy's flow is thus not stable against a small change of the tile's
 views: setup moved by 54 ps and wire length by 4.5% between top_route_8
 and this build. The recorded figures are those of top_route_8.
+
+top_grt_7
+---------
+
+Trial of the flow changes of this round on the RTL of top_route_8, from
+synthesis to global routing in a scratch folder at NUM_CORES = 4, on the
+tile views of tile_eco_3:
+
+- Rows in the copy's two edge gaps, one at each halo input pin's height,
+  with a tap at both ends (top_edge_rows.tcl, after the tap step), and the
+  port's buffer moved into its row after global placement
+  (halo_buffers.tcl). The first try stopped in detailed placement: global
+  placement also filled those rows, with the halo outputs' buffers among
+  them (DPL-0036, 15 cells), and the floorplan's blockage over the gaps made
+  every cell of the rows fail the row check (DPL-0004, 348 cells). The
+  blockage is now cut around the rows, and other cells in the gaps go back
+  to the strips.
+- pclk's balance pads among their loads; the pclk scan chain ordered west to
+  east.
+- The tile pins padded again on the global routes. Their spread grew from
+  30.0 to 39.1 ps after one pass of 12 pads, since the incremental routes of
+  the trunk nets moved the pins that got none, so this step was taken out.
+
+The tree step read setup +9.8 ps and hold +14.9 ps, and global routing
+cleared its overflow in 11 extra iterations (0 overflow); after the repairs
+setup read -28.5 ps and hold +11.5 ps on the global routes.
+
+top_route_9
+-----------
+
+RTL of commit 3a2dd3d (rho along the row, reset copies), flow of afeff71,
+from synthesis at NUM_CORES = 6. Timing-driven global placement had put
+repeaters behind 38 halo input buffers while they stood in a strip, so the
+moved buffers drove them back across 80 um (-134.9 ps on east_in_sat[18]
+after the tree, first try); the buffers now drop them. With that, the tree
+step read setup +9.0 ps and hold +12.3 ps. Global routing did not clear its
+overflow in 30 extra iterations, started again with the clock nets' rules
+dropped (GRT-0273), and was stopped after 48 in all (about 70 minutes): the
+rho unit's registers beside every tile and the reset copies had added about
+4,700 cells, most of them to the 15-row north strip (placed cell area there
+about 1,550 um2, against about 900 um2 in top_route_8).
+
+top_route_10
+------------
+
+Flow of commit e0f25f0: the north strip takes the four rows that the
+outline's limit leaves (copy 645.12 by 168.96 um, 108,999.5 of 109,000
+um2). Synthesis to global routing ran in a scratch folder at NUM_CORES = 4,
+detailed routing and finish in ``build/egid`` at 8, on the tile views of
+tile_eco_3. The tree step read setup +10.9 ps and hold +14.7 ps; global
+routing cleared its overflow in 7 extra iterations; after the repairs the
+global routes read setup -31.4 ps (u_timing/cfg_load into tile 11's
+cfg_load, behind seven repeaters) and hold +13.8 ps. Detailed routing
+reached 0 violations.

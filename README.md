@@ -5,96 +5,95 @@ calorimeter trigger, hardened as an arrayable ASAP7 macro at 1.06 GHz. One
 copy covers 20 eta by 60 phi crystals with twelve identical hardened tiles
 (`egid_tile`, five phi columns each) in one row and the top-level control
 (`egid`: APB registers, crossing timing, track distribution, rho and the
-candidate output). Six copies abut in phi on the trigger die. The tile is
-signed off (`signoff run signoff/egid_tile.toml`: SIGNOFF PASS, run
-tile_eco_3). The copy is routed to GDS (run top_route_8) but not signed off
-(see below).
+candidate output). Six copies abut in phi on the trigger die.
+
+The design is not signed off. The tile passes its sign-off on run
+tile_eco_3, and a clean rebuild of it misses setup by 2.2 ps. The copy is
+routed to GDS (run top_route_10) and its sign-off fails (see below). The
+figures here come from the flow of commit e0f25f0 for the copy and of
+commit 51ac049 with the ECO of d27d6e5 for tile_eco_3; the rebuilt tile is
+that of commit 8996f47.
 
 <img src="runs/egid_tile_route.png" alt="routed tile" width="60" align="right">
 
-![routed copy, run top_route_8](runs/egid_route.png)
+![routed copy, run top_route_10](runs/egid_route.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 943 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +8.5 ps, hold +10.3 ps | tile_eco_3 |
+| Clock, tile | 943 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +8.5 ps, hold +10.3 ps (clean rebuild: setup -2.2 ps, hold met) | tile_eco_3, tile_clean_a |
 | Tile cells | about 26,000 | 31,467 synthesized at TRACK_SLOTS = 6; 35,236 placed | tile_eco_3 |
-| Top's own cells | about 15,000 | 6,020 synthesized, 11,958 placed, besides the 12 tiles; 357,849 at both levels | top_route_8 |
+| Top's own cells | about 15,000 | 10,672 synthesized, 16,548 placed, besides the 12 tiles; 362,192 at both levels | top_route_10 |
 | Tile utilization | 62% | 62.2% routed (cells and taps over 7,882 um2) | tile_eco_3 |
-| Outline | about 4:1 | 645.12 by 167.88 um, 3.84:1 | top_route_2 |
-| Channels | at most 8 um | 4 um | top_route_2 |
-| SLVT share | at most 35% | 19.8% of the tile's cells, 9.9% of the top's own, 19.5% of the copy's | top_route_8 |
+| Outline | about 4:1, at most 109,000 um2 | 645.12 by 168.96 um, 3.82:1, 108,999.5 um2 | top_route_10 |
+| Channels | at most 8 um | 4 um | top_route_10 |
+| SLVT share | at most 35% | 19.8% of the tile's cells, 17.1% of the top's own, 19.7% of the copy's | top_route_10 |
 | Tile clock | insertion and skew inside the tile's budget | latency 235 ps, skew 52 ps, port registers 28.7 ps from the mean at SS | tile_eco_3 |
 | Static IR drop, tile | 0.8% of the 3% | 0.27% | tile_eco_3 |
 | Tile power | none | 4.05 mW at the workload | tile_eco_3 |
 | Latency | at most 74 cycles | 66 cycles, every crossing of every run | bench, all twelve runs |
 | Crossing interval | 26 cycles | 26 cycles over 110 crossings | bench `workload` |
-| Mutants, tile and copy | 85% all, 70% control | 90% and 90% (tile); 90% and 95% (copy) | tile_eco_3, top_route_8 |
-| Coverage, tile and copy | 90% lines and branches | 100% and 99.4% (tile); 100% and 99.6% (copy) | tile_eco_3, top_route_8 |
-| Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 524.9 ps, 107.8 ps (68.8 ps at FF; every tile's mean within 20.5 ps of the copy's; pclk 124.7 ps at SS, 75.5 ps at FF), 34.1 ps at SS | top_route_8 |
-| Clock, copy | 943 ps | sign-off: setup -33.6 ps at SS, hold +9.6 ps at FF; flat: setup -56.3 ps at SS, hold +9.6 ps at FF | top_route_8 |
-| Copy power | none | 53.8 mW at the workload | top_route_8 |
-| Static IR drop, top | 2.2% of the 3% | 1.06% VDD, 0.84% VSS, from the assumed bumps | top_route_8 |
+| Mutants, tile and copy | 85% all, 70% control | 90% and 90% (tile); 86.7% and 95% (copy) | tile_eco_3, top_route_10 |
+| Coverage, tile and copy | 90% lines and branches | 100% and 99.4% (tile); 100% and 99.6% (copy) | tile_eco_3, top_route_10 |
+| Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 489.4 ps, 82.5 ps (every tile's mean within 14.1 ps of the copy's; pclk 54.9 ps), 36.1 ps, at SS | top_route_10 |
+| Clock, copy | 943 ps | sign-off: setup -52.2 ps at SS, hold +1.6 ps at FF; flat: setup -52.2 ps, hold +21.7 ps at SS | top_route_10 |
+| Copy power | none | 54.8 mW at the workload | top_route_10 |
+| Static IR drop, top | 2.2% of the 3% | not measured on top_route_10 (232 supply pins off their nets); 1.06% VDD, 0.84% VSS on top_route_8 | top_route_8 |
 
-Each figure names its run in the run table in `runs/`. The tile figures
-come from `signoff run signoff/egid_tile.toml` on the tile that the flow
-files of commit 51ac049 routed (tile_route_2) and the closing ECO of commit
-d27d6e5 mended (tile_eco_3).
+Each figure names its run in the run table in `runs/`.
 
 ## What is closed and what is open
 
-The RTL is frozen (see the specification, section Floorplan): the tile is
-49.76 by 159.03 um (7,913 um2) and the copy 645.12 by 167.88 um
-(108,303 um2) at 62% tile utilization.
+The RTL of the tile is frozen (see the specification, section Floorplan):
+the tile is 49.76 by 159.03 um (7,913 um2). The copy's own RTL changed
+after the first full pass (see the design review, section Review of the
+first full pass): rho is gathered along the row and broadcast through a
+register beside every tile, and the core reset reaches the top's units
+through 17 registered copies. The copy's north strip took the four rows
+that the outline's limit leaves, and the copy is now 645.12 by 168.96 um.
 
-Closed: the specification, interface and review table (`doc/`), the
-bit-exact reference model with its generated cases, the full RTL of both
-levels, the testbench (mutants and coverage above their bars at both
-levels), the constraints by mode, and the tile from RTL to GDS: its own
-sign-off run passes every check (run tile_eco_3).
+Closed: the specification, interface, integration notes and review table
+(`doc/`), the bit-exact reference model with its generated cases, the full
+RTL of both levels, the testbench (mutants and coverage above their bars
+at both levels), the constraints by mode, the tile from RTL to GDS (run
+tile_eco_3 passes its sign-off), a buffer at every port of the copy (each
+halo input's in a row of its own in the edge gap), the clock figures of the
+copy at SS, and the hand-off scripts and checks.
 
-Open, each listed in `signoff/pending` where it is a check's item. The top
-is routed (run top_route_8: 0 violations after detailed routing, GDS with
-the twelve tiles merged). Its recorded sign-off run (`--record`, figures in
-`runs/signoff.csv`) ends SIGNOFF OPEN: every miss is on the pending list.
-Hold at every corner, DRC (0 markers), IR drop, port skew, equivalence
-with the synthesized netlist and the RTL, crossings, gate-level
-simulation, LVS, mutants, coverage, power, SDC and routing pass. It reads:
+The tile's flow is reproducible from a clean checkout: two clean builds
+gave the same routed and mended layout byte for byte, equal to the kept
+tile_route_2 (see `runs/tile_route.rst`, section tile_clean_a and
+tile_clean_b). Their closing ECO met its margins on the flow's own
+extraction, but the sign-off command read setup -2.2 ps on 3 endpoints; the
+ECO now keeps +8 ps of setup, which no build has run yet.
 
-- Setup -33.6 ps at SS on 7 endpoints: rho_value into tile 0 (-33.6 ps),
-  the core reset into a u_status clock gate's enable (-18.6 ps), and the
-  rho group sums into the total adder (-9.5 ps; -26.1 ps in top_route_7).
-  The rho unit's back end lies east of the strip's middle; two trials that
-  moved it to the middle (top_grt_5, top_grt_6) left global routing
-  overflowing and were stopped.
-- Clock-pin slew 72.1 ps at TT on 7 of 1,766 pins (limit 60 ps): six
-  u_config status registers on one pclk balance pad, which the padding puts
-  at its net's driver, and the one clk_core pin of top_route_7 (69.4 ps).
-- Slew over 320 ps on 5 pins of u_config scan links (worst 372.2 ps). The
-  116 halo inputs meet their tile pins without a buffer, as the copy-edge
-  budget plans; the 9 scan_out ports now have a buffer after their scan_en
-  gates.
-- Own checks on top_route_8: flat timing misses setup by 56.3 ps at SS on
-  the rho broadcast into tile 0 (flat timing reads 22.7 ps more on this
-  path than the tile's Liberty view does); hold passes (+9.6 ps at FF).
-  The clock skew over every register is 107.8 ps at SS (limit 100 ps;
-  68.8 ps at FF) and pclk's 124.7 ps at SS (177.5 ps in top_route_7, before
-  pclk was padded; 75.5 ps at FF). Every tile's mean now lies within
-  20.5 ps of the copy's. The floorplan figures, the scan shift through all
-  nine chains, the two-copy run and the four-state run pass.
-- A maximum wire length of 70 um in the repair after global routing took
-  the slew misses to 14 pins but cost setup (-70.7 ps) and hold (-44.4 ps)
-  in run top_route_6, and is left unset.
-- The closing ECO (`make top-eco`) is not part of the sign-off: on
-  top_route_4 its reroutes in the crowded north strip lost setup on the
-  settings broadcast (-273.4 ps, run top_eco_3).
-- `make signoff` from a clean clone ran every step to the end (see
-  `runs/top_route.rst`, section Clean build), after three Makefile faults
-  that it showed were fixed. The tile built there misses hold by 7.1 ps at
-  FF on one input path: its detailed routing came out different from that
-  of the signed-off tile_eco_3, from identical placement, tree and global
-  routes. The copy built on that tile's views missed setup by 87.5 ps (the
-  rho group sums), against 33.6 ps in top_route_8: the copy's result moves
-  a lot with small changes of the tile's views.
+The copy's sign-off on top_route_10 (`build/signoff/egid`, not recorded)
+ends SIGNOFF FAIL:
+
+- Setup -52.2 ps at SS on 5 endpoints, four of them the rho unit's last
+  add: global placement put tile 5's chain link above tile 3 and the total
+  adder above tile 7. Two tries of moving the unit's groups over their tiles
+  after global placement (top_route_11) left the strip's middle too full to
+  legalize. The fifth is the cfg_load strobe into tile 11 (-39.0 ps).
+- Slew over 320 ps at SS on 7 pins of the APB unit (worst 348.4 ps).
+- The 116 halo input buffers were left off the supply nets (global_connect
+  skips dont_touch cells), which failed the grid check and stopped the IR
+  analysis; the flow now connects them first.
+- The tile's sign-off report was older than the copy's RTL files that the
+  tile's bench reads (levels), and the record's figures moved with the new
+  RTL (record): the tile's sign-off has been run again, and the copy's
+  needs a recorded run on the next layout.
+- Hold, the clock tree (clock-pin slew 38.2 ps at TT, port skew), DRC,
+  LVS, equivalence, crossings, gate-level simulation, mutants, coverage,
+  power and the SDC checks pass.
+
+Own checks on top_route_10: flat timing misses setup by 52.2 ps on the same
+path; the clock figures at SS, the floorplan figures and the four-state run
+pass. The tile's views as the flow wrote them disagree with flat timing by
+up to 77.8 ps (the derates were left out); the writer now times them with
+the derates and over input slew, and the views of tile_eco_3 written so
+agree within 10 ps on every port group but the settings inputs (+15.4 ps,
+24 fF of tile wire behind cfg_seed_thr) and the clock latency at SS
+(+12.1 ps). The top's ECO is not yet a targeted stage of make signoff.
 
 ## Layout of the repository
 
@@ -138,7 +137,7 @@ checks two at a time after the top's sign-off. A stage reruns when its sources' 
 | Target | Does |
 |---|---|
 | `make tile-place`, `tile-cts`, `tile-grt`, `tile-route`, `tile-final` | the tile up to each stage |
-| `make tile-eco` | the closing ECO on the routed tile (hold, slew, scan_out buffers; touched nets routed again), in `build/egid_tile/eco` |
+| `make tile-eco` | the closing ECO on the routed tile in rounds (hold, setup, slew, scan_out buffers; touched nets routed again), in `build/egid_tile/eco`; fails when its margins (setup +8 ps, hold +5 ps on its own extraction) are short, while `tile-eco-layout` only builds it |
 | `make tile-views` | the mended tile's abstract LEF, GDS and Liberty at SS, TT and FF, one corner a session, when the mended layout is newer than them |
 | `make top-place` ... `top-final` | the top with the tile as a block, up to each stage |
 | `make top-eco` | the closing ECO on the routed top (trunk wires at the default rule), in `build/egid/eco` |
@@ -148,5 +147,10 @@ checks two at a time after the top's sign-off. A stage reruns when its sources' 
 | `make scan-shift`, `four-state`, `two-copy` | shift through every chain; four-state power-up simulation; two abutted copies on the views |
 | `make scan-shift-fail` | shows that the shift fails on a tile flop with SE tied low and on a top scan_out gate not driven by scan_en |
 | `make check-floorplan` | the floorplan and scan check on both placed databases |
+| `make model-agreement`, `model-agreement-fail` | the copy's Liberty against its sign-off timing at every port, SS, TT and FF, both modes (10 ps); the second shows that a view with one arc moved by 15 ps fails |
+| `make flat-model-check`, `flat-model-check-fail` | the tile's Liberty against flat timing at every tile pin that the copy uses, by port group (10 ps), after `make flat-timing` |
+| `make handoff` | the hand-off views in `build/handoff`: the copy's GDS with the tiles merged, the abstract LEF of both levels, Liberty of the copy and the tile at SS, TT and FF, the final netlists and SPEF of both levels, and an SDC for each mode and corner with its budgets resolved |
+| `make handoff-sdc-check`, `handoff-sdc-check-fail` | reads each delivered SDC with only the hand-off views and compares every budget and exception with the project's SDC |
+| `make edge-pins`, `edge-pins-fail` | writes `doc/edge_pins.rst` from the copy's LEF and fails where a pin's offset differs from its partner's |
 | `make images` | the layout pictures in `runs/` |
 | `python3 model/gen_cases.py` | regenerates `tests/cases/` |
