@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-An EGID copy is a hard macro of 645.12 by 167.88 um. It contains twelve
+An EGID copy is a hard macro of 645.12 by 168.96 um. It contains twelve
 ``egid_tile`` tiles in one row, at a pitch of 53.76 um with 4 um channels,
 and the top-level control in a south and a north strip. The trigger
 processor die places six copies in one row, abutted in phi, so that one die
@@ -10,15 +10,19 @@ exchange their halo across the shared edge in the same cycle, as the tiles
 inside a copy do.
 
 The figures in these notes come from run top_route_8 for the copy and run
-tile_eco_3 for the tile, and each names its run. The tile is signed off.
-The copy is routed but not signed off (section What was not checked), and
-the figures will be updated from the final closed layout.
+tile_eco_3 for the tile, and each names its run, unless a later run is
+named. Since top_route_8 the copy's north strip has four more rows (the
+outline grew from 167.88 to 168.96 um tall in run top_route_10), its rho
+unit and core reset are registered beside the tiles, and every halo input
+has a buffer at its pin. The tile is signed off. The copy is routed but not
+signed off (section What was not checked), and the figures will be updated
+from the final closed layout.
 
 Placement and abutment
 ----------------------
 
 Copies are placed in R0 side by side at a pitch of 645.12 um, with no gap,
-which makes the row of six 3,870.72 by 167.88 um. Tile 0 starts 2.016 um
+which makes the row of six 3,870.72 by 168.96 um. Tile 0 starts 2.016 um
 from a copy's west edge and tile 11 ends 1.984 um from its east edge. The
 channel across the edge between two copies is therefore 4 um wide, as inside
 a copy, and the tile pitch stays 53.76 um because the copy is twelve pitches
@@ -41,9 +45,10 @@ The supply pins are the M9 straps described under Power and supply. The
 abstract blocks M1 to M9 over the whole outline, and die wiring must run
 around the row.
 
-In the layout of top_route_8 the halo inputs have no buffer at the pin.
-They join the end tiles' pins by a straight wire, as the copy-edge budget
-plans, and must be driven only by the facing copy's halo outputs or tied.
+From run top_route_10 on, each halo input has a buffer beside its pin, in
+a short row of its own in the 2 um gap between the die edge and the end
+tile (in top_route_8 they joined the end tiles' pins by a straight wire).
+The inputs must be driven only by the facing copy's halo outputs or tied.
 
 Die ends and phi wrap
 ---------------------
@@ -284,7 +289,7 @@ come from the routed layouts of runs top_route_8 (copy) and tile_eco_3
 View                  Contents
 ===================== =====================================================================
 GDS, copy             the routed copy with the twelve tiles' layouts merged in
-LEF, copy             abstract with the 645.12 by 167.88 um outline, the signal pins (M4
+LEF, copy             abstract with the 645.12 by 168.96 um outline, the signal pins (M4
                       at the west and east edges, M7 at the north and south edges), VDD
                       and VSS on the M8 and M9 straps, and a blockage of M1 to M9 over
                       the whole outline
@@ -295,18 +300,25 @@ Liberty, copy         one view each at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and
 Netlists              final Verilog of the copy, with the tiles as ``egid_tile``
                       instances, and of the tile
 SPEF                  both levels at SS, TT and FF
-SDC                   one for each mode (``func`` and ``shift``), with every figure
-                      resolved to a number
+SDC                   one for each mode (``func`` and ``shift``) and corner (SS, TT, FF),
+                      with every budget resolved at that corner's clock latencies;
+                      each is read with the Liberty and SPEF of its corner
 edge pin table        every west and east pin with its layer and offset
 ===================== =====================================================================
 
-The Liberty views are written with no driving cell on the clock port, so
-the clock-to-output and hold arcs are those of the copy's own clock tree
-and registers, and the die's clock driver is not counted in them. Their
-setup and hold values are single numbers, taken with a BUFx4 driving each
-input. Each view therefore limits the slew at its input pins to 160 ps
-(``default_max_transition``), half of the kit's limit, and the die must
-buffer any net whose slew at a copy pin would exceed it.
+The Liberty views hold the arcs of both modes (``scan_en`` is left free)
+and are timed as the sign-off command times the layout: setup and hold
+with the 5% derates, as tables over the input slew, with the driver's own
+delay into each pin taken out, and each output at every load of its table
+for both its longest and its shortest path. They assume a BUFx4 driving
+each input, and say so. The reset arcs carry no clock latency, so a parent
+that times ``rst_core_n`` and ``presetn`` as synchronous inputs must add
+the capture latency. ``make model-agreement`` compares every port of each
+view with the sign-off timing of the routed copy at SS, TT and FF (10 ps).
+The views of top_route_8 written this way agree within 0.4 ps; those of
+top_route_10 are the next to be checked. Each view limits the slew at its
+input pins to 160 ps (``default_max_transition``), half of the kit's limit,
+and the die must buffer any net whose slew at a copy pin would exceed it.
 
 What was not checked
 --------------------

@@ -358,8 +358,9 @@ crossing after that writes this list bank from cycle 70.
 
 For rho, each tile's four towers are added beside the tile, and two chains
 with one register a tile add these sums from tile 0 to tile 5 and from tile
-11 to tile 6. The row total holds the crossing's sum in cycles 35 to 41 and
-is captured in cycle 37. rho is published in cycle 39, after the crossing's
+11 to tile 6. Each half takes one more register on its way to the middle,
+wherever placement puts the adder there, and the row total holds the
+crossing's sum in cycles 36 to 42 and is captured in cycle 37. rho is published in cycle 39, after the crossing's
 own ISO latch, and a repeater beside each tile passes it one tile a cycle
 outward from the middle. The next ISO latch comes in cycle 63 at the
 earliest, so every tile latches the previous crossing's rho at any spacing

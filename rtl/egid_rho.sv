@@ -75,8 +75,16 @@ module egid_rho import egid_pkg::*, egid_top_pkg::*; (
   end
 
   // crossing sum
+  // The halves meet wherever placement puts the back end, up to 200 um from the
+  // registers beside tiles 5 and 6 (-52.2 ps into total in run top_route_10), so
+  // each half takes one more register on its way there.
+  logic [RHO_HALF_BITS-1:0] west_half;
+  logic [RHO_HALF_BITS-1:0] east_half;
+
   always_ff @(posedge clk) begin
-    total <= RHO_TOTAL_BITS'(chain[MIDDLE-1]) + RHO_TOTAL_BITS'(chain[MIDDLE]);
+    west_half <= chain[MIDDLE-1];
+    east_half <= chain[MIDDLE];
+    total <= RHO_TOTAL_BITS'(west_half) + RHO_TOTAL_BITS'(east_half);
   end
 
   always_ff @(posedge clk) begin

@@ -7,7 +7,7 @@ package egid_top_pkg;
 
   localparam int TILE_PAIRS = TILES / 2;
 
-  // The row's tower total holds a crossing's sum in cycles 35 to 41, and the
+  // The row's tower total holds a crossing's sum in cycles 36 to 42, and the
   // new rho must not reach a tile pin before that crossing's ISO latch.
   localparam int RHO_CAPTURE_CYCLE = 37;
   localparam int RHO_DIVIDE_CYCLE = RHO_CAPTURE_CYCLE + 1;
