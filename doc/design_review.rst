@@ -137,37 +137,37 @@ and the changes below already include their fixes.
      - One ``rho_value`` register drives the rho pins of twelve tiles across 600 um, and the tower sums of the whole row meet in one adder: the worst path of the copy at sign-off (-33.6 ps, top_route_8) and flat (-56.3 ps), and -87.5 ps on the clean rebuild's tile views. Two trials that moved the unit's back end to the middle (top_grt_5, top_grt_6) overflowed in global routing.
      - high
      - Each tile's four towers are added in a register group beside it, two register chains carry the half-row sums to the middle one tile at a time, the middle captures the total in cycle 37, divides in 38 and publishes in 39, and a repeater beside each tile drives its rho pin (every pin by cycle 46, the next ISO latch is at 63 or later). See the specification, section Latency and stores.
-     - bench ``rho`` (spacings of 26, 27, 40 and 100 cycles and long gaps, a wrong or stale rho flips a candidate bit in every tile) and ``workload``, bit-exact; run top_route_9
+     - bench ``rho`` (spacings of 26, 27, 40 and 100 cycles and long gaps, a wrong or stale rho flips a candidate bit in every tile) and ``workload``, bit-exact; run top_route_10: no rho broadcast path among the misses, but the last add missed by 52.2 ps (tile 5's chain register placed above tile 3, the adder above tile 7), and each half now takes one more register on its way to the adder (commit 334330b, bench only)
    * - C2
      - The synchronized core reset reaches clock-gate enables across the copy in one cycle (-18.6 ps into a ``u_status`` gate, top_route_8).
      - medium
      - 17 registered copies: six tile-pair copies from the synchronizer, and one stage that feeds a copy for each unit and for each status counter. The depth stays four levels, so the minimum reset lengths and the first accepted start (cycle 64) do not change.
-     - bench ``core_reset`` (resets in cycles 36 to 46 of a crossing, starts at 63 and 64) and ``both_resets``; 17 copies in the synthesized netlist; run top_route_9
+     - bench ``core_reset`` (resets in cycles 36 to 46 of a crossing, starts at 63 and 64) and ``both_resets``; 17 copies in the synthesized netlist; run top_route_10: no reset path among the setup misses
    * - C3
      - The 116 halo inputs of the copy reach the end tiles' pins without a buffer, and the electrical check wants one at every port. No row lies beside these pins.
      - high
      - A short row at each halo input pin's height in the 2 um edge gaps, with a tap at both ends, holds that port's buffer (BUFx2, SLVT). The copy edge then leaves about 15 ps for the buffer within the 30 ps of the specification's copy-edge budget (flat slack of the halo inputs before the change: +13.8 ps west, +21.9 ps east at SS).
-     - run top_route_9: port buffers, flat setup and hold of the halo inputs
+     - run top_route_10: every port has its buffer; flat setup of the halo inputs +7.1 ps (west) and +1.4 ps (east) at SS, hold +55.7 ps at FF
    * - C4
      - The clean rebuild's tile came out of detailed routing different from tile_eco_3, and its closing ECO left hold at -7.1 ps at FF.
      - high
      - The closing ECO runs in rounds, one session each, timed on its own extraction at both corners, until setup is at least 0, hold at least +5 ps at the fast corner and no slew or capacitance miss remains, or a round gains nothing. ``make tile-eco`` fails when the margins are short.
-     - clean builds tile_clean_a and tile_clean_b
+     - clean builds tile_clean_a and tile_clean_b: the same routed and mended layout byte for byte, margins met on the flow's extraction, sign-off setup -2.2 ps on 3 endpoints (hold passes); the ECO now keeps +8 ps of setup
    * - C5
      - Flat timing reads 22.7 ps more than the tile's Liberty view on rho into tile 0 (top_route_8).
      - medium
-     - Open, see the run records.
-     - flat timing's comparison of each tile port group
+     - ``write_timing_model`` leaves out the 5% derates (19.2 of the 22.6 ps) and takes every input at the BUFx4's slew. The views are now timed again with the derates, as tables over input slew, as the copy's are.
+     - flat timing's comparison of each tile port group: within 10 ps but the settings inputs (+15.4 ps, 24 fF of tile wire behind ``cfg_seed_thr``) and the clock latency at SS (+12.1 ps), on top_route_8
    * - C6
      - Flat ``clk_core`` skew 107.8 ps at SS (tile means from -20.5 to +17.9 ps around the copy's), ``pclk`` skew 124.7 ps, and six ``pclk`` registers over the clock slew limit behind a pad placed at its net's driver.
      - medium
      - The tile pins are padded again on the global routes before the register taps, and ``pclk``'s pads go among their loads.
-     - run top_route_9, flat clock figures
+     - run top_route_10, flat: clk_core skew 82.5 ps at SS and 56.3 ps at FF, pclk 54.9 ps, tile means within 14.3 ps, clock-pin slew 38.2 ps at TT (the tile pins are still padded only on the estimated wires)
    * - C7
      - Five links of the ``pclk`` scan chain reach 372 ps of slew at SS. The chain is one band along the whole north strip, and its snake ordered each half by y, so that consecutive links went back and forth in x.
      - medium
      - A band wider than it is tall is ordered west to east. The tile's bands are unchanged.
-     - run top_route_9, slew
+     - run top_route_10: no scan link among the slew misses (7 APB pins remain, worst 348.4 ps)
    * - C8
      - The top's closing ECO (top_eco_3) rerouted 1,103 nets in the north strip and lost 273 ps.
      - medium
@@ -192,7 +192,7 @@ and the changes below already include their fixes.
      - One reset copy can't sit near all sixteen ``u_status`` clock gates.
      - low
      - One copy for each status counter.
-     - run top_route_9
+     - run top_route_10
    * - A4
      - The divide's clock gate was enabled from a chain that the change removes, which would have divided the previous crossing's sum.
      - medium
@@ -201,8 +201,8 @@ and the changes below already include their fixes.
    * - A5
      - Each hop spans one tile pitch only if the middle sits near tiles 5 and 6, and the trials could not hold the old back end there.
      - medium
-     - The back end now connects only to the chain ends beside tiles 5 and 6 and to the repeaters there, so placement puts it between them. Each hop's length is read after placement.
-     - run top_route_9
+     - Placement still pulled tile 5's chain register above tile 3 and the adder above tile 7 (top_route_10), and moving the groups after placement overfilled the strip's middle (top_route_11). Each half now takes one more register before the adder.
+     - run top_route_10; commit 334330b (bench only)
    * - A6
      - The rho case ran at 26-cycle spacing only, and core resets at one phase.
      - low
@@ -212,7 +212,7 @@ and the changes below already include their fixes.
      - No buffer can sit beside a halo pin: the edge gaps are blocked and inside the row halo.
      - high
      - Rows opened in the two edge gaps only, four sites clear of the die edge and of the tile.
-     - run top_route_9
+     - run top_route_10
    * - A8
      - The copy-edge budget rests on one run's tile clock offsets. A tile that leads the copy's mean by 25 ps leaves 5 ps for the buffer.
      - medium
@@ -222,9 +222,9 @@ and the changes below already include their fixes.
      - Moving budget into the tile would cost setup inside the frozen tile, which signed off with +8.5 ps.
      - medium
      - Not needed: the buffer fits the copy's own budget, and the tile keeps its SDC.
-     - run top_route_9
+     - run top_route_10 (halo inputs +1.4 ps at SS, flat)
    * - A10
      - Only the 116 halo inputs lack a buffer. Outputs have theirs, and the clock ports belong to the tree.
      - low
      - Only the halo inputs get edge-row buffers.
-     - run top_route_9
+     - run top_route_10

@@ -12,7 +12,10 @@ tile_eco_3, and a clean rebuild of it misses setup by 2.2 ps. The copy is
 routed to GDS (run top_route_10) and its sign-off fails (see below). The
 figures here come from the flow of commit e0f25f0 for the copy and of
 commit 51ac049 with the ECO of d27d6e5 for tile_eco_3; the rebuilt tile is
-that of commit 8996f47.
+that of commit 8996f47. Commit 334330b then added one register on each half
+of the rho sum, for the worst path of top_route_10, and bbec3ed connects the
+halo input buffers to the supply and raises the tile ECO's setup margin;
+these passed the testbench but have not been through a layout yet.
 
 <img src="runs/egid_tile_route.png" alt="routed tile" width="60" align="right">
 
@@ -37,6 +40,8 @@ that of commit 8996f47.
 | Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 489.4 ps, 82.5 ps (every tile's mean within 14.1 ps of the copy's; pclk 54.9 ps), 36.1 ps, at SS | top_route_10 |
 | Clock, copy | 943 ps | sign-off: setup -52.2 ps at SS, hold +1.6 ps at FF; flat: setup -52.2 ps, hold +21.7 ps at SS | top_route_10 |
 | Copy power | none | 54.8 mW at the workload | top_route_10 |
+| Copy views against sign-off | 10 ps at every port | within 0.4 ps at SS, TT and FF, both modes | top_route_10 |
+| Two abutted copies | setup and hold | setup +191.7 ps at SS, hold +161.0 ps at FF | top_route_10 |
 | Static IR drop, top | 2.2% of the 3% | not measured on top_route_10 (232 supply pins off their nets); 1.06% VDD, 0.84% VSS on top_route_8 | top_route_8 |
 
 Each figure names its run in the run table in `runs/`.
@@ -87,9 +92,11 @@ ends SIGNOFF FAIL:
   power and the SDC checks pass.
 
 Own checks on top_route_10: flat timing misses setup by 52.2 ps on the same
-path; the clock figures at SS, the floorplan figures and the four-state run
-pass. The tile's views as the flow wrote them disagree with flat timing by
-up to 77.8 ps (the derates were left out); the writer now times them with
+path (hold +8.0 ps at FF); the clock figures at SS and FF, the floorplan
+figures, the scan shift through all nine chains, the four-state run, the
+copy's views against its sign-off timing (within 0.4 ps at SS, TT and FF)
+and the two-copy run pass. The tile's views as the flow wrote them disagree with flat timing by
+up to 82.3 ps on top_route_10 (the derates were left out); the writer now times them with
 the derates and over input slew, and the views of tile_eco_3 written so
 agree within 10 ps on every port group but the settings inputs (+15.4 ps,
 24 fF of tile wire behind cfg_seed_thr) and the clock latency at SS
