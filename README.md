@@ -60,7 +60,9 @@ Closed: the specification, interface, integration notes and review table
 (`doc/`), the bit-exact reference model with its generated cases, the full
 RTL of both levels, the testbench (mutants and coverage above their bars
 at both levels), the constraints by mode, the tile from RTL to GDS (run
-tile_eco_3 passes its sign-off), a buffer at every port of the copy (each
+tile_eco_3: its last sign-off run, after the copy's RTL changed, failed
+only on its pending row, under which nothing failed any more and which is
+removed), a buffer at every port of the copy (each
 halo input's in a row of its own in the edge gap), the clock figures of the
 copy at SS, and the hand-off scripts and checks.
 
@@ -89,15 +91,17 @@ ends SIGNOFF FAIL:
   needs a recorded run on the next layout.
 - Hold, the clock tree (clock-pin slew 38.2 ps at TT, port skew), DRC,
   LVS, equivalence, crossings, gate-level simulation, mutants, coverage,
-  power and the SDC checks pass.
+  power and the SDC checks pass. The clocks check failed only on the pending
+  row that top_route_8 needed, which is removed.
 
 Own checks on top_route_10: flat timing misses setup by 52.2 ps on the same
 path (hold +8.0 ps at FF); the clock figures at SS and FF, the floorplan
 figures, the scan shift through all nine chains, the four-state run, the
 copy's views against its sign-off timing (within 0.4 ps at SS, TT and FF)
-and the two-copy run pass. The tile's views as the flow wrote them disagree with flat timing by
-up to 82.3 ps on top_route_10 (the derates were left out); the writer now times them with
-the derates and over input slew, and the views of tile_eco_3 written so
+and the two-copy run pass. The tile's views as the flow wrote them
+disagree with flat timing by up to 82.3 ps on top_route_10 (the derates
+were left out). The writer now times them with the derates and over input
+slew, and the views of tile_eco_3 written so
 agree within 10 ps on every port group but the settings inputs (+15.4 ps,
 24 fF of tile wire behind cfg_seed_thr) and the clock latency at SS
 (+12.1 ps). The top's ECO is not yet a targeted stage of make signoff.
