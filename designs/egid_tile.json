@@ -41,6 +41,7 @@
       "rtl/egid_feed.sv",
       "rtl/egid_tracks.sv",
       "rtl/egid_rho_stage.sv",
+      "rtl/egid_broadcast.sv",
       "rtl/egid_rho.sv",
       "rtl/egid_output.sv",
       "rtl/egid.sv",

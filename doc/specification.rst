@@ -366,6 +366,15 @@ outward from the middle. The next ISO latch comes in cycle 63 at the
 earliest, so every tile latches the previous crossing's rho at any spacing
 of 26 cycles or more.
 
+Every tile input that carries the same value to all twelve tiles in the same
+cycle (the valid, start and load strobes, the track broadcast and the applied
+settings) comes from a register beside its tile pair. The six copies load
+the same next value in the same cycle, as one register would, so the tiles
+see no change of cycle or value. The long wire along the strip lies ahead of
+these registers, with a whole cycle for it, and only a short one follows
+them into the tiles' 300 ps input budget. A single register at the middle of
+the strip left its last tile 39 ps short at SS (run top_route_10).
+
 Status counters
 ---------------
 
@@ -418,7 +427,7 @@ west and east halo in     460 ps                 490 ps input delay (425 inside)
 west and east halo out    460 ps                 765 ps output delay (150 inside)
 chain in and out          not a copy port        as halo
 feed ``xtal_*``           515 ps                 from the top's south register: 300 ps input delay
-tracks ``trk_*``          470 ps                 from the top's broadcast register: 300 ps input delay
+tracks ``trk_*``          470 ps                 from the pair's broadcast register: 300 ps input delay
 settings, rho, tile index not a copy port        300 ps input delay
 ``tower_out_*``           not a copy port        300 ps output delay
 candidates                425 ps                 not a tile port

@@ -73,16 +73,7 @@ module egid import egid_pkg::*, egid_top_pkg::*; (
   logic [13:0] staging_tower_iso;
   logic        settings_pending;
   logic        settings_apply;
-  logic        cfg_load;
-  logic [9:0]  cfg_seed_thr;
-  logic [7:0]  cfg_shape_k;
-  logic [3:0]  cfg_match_deta;
-  logic [3:0]  cfg_match_dphi;
-  logic [3:0]  cfg_cone_deta;
-  logic [3:0]  cfg_cone_dphi;
-  logic [3:0]  cfg_trk_qual;
-  logic [13:0] cfg_trk_iso;
-  logic [13:0] cfg_tower_iso;
+  logic [SETTINGS_BITS-1:0] settings_next;
 
   // status
   logic [3:0][31:0] status;
@@ -98,19 +89,20 @@ module egid import egid_pkg::*, egid_top_pkg::*; (
   logic                       row_start;
   logic                       accept;
   logic                       track_window;
-  logic                       tile_valid;
-  logic                       tile_start;
+  logic                       tile_valid_d;
+  logic                       tile_start_d;
+  logic                       cfg_load_d;
   logic                       chain_start_valid;
   logic                       rho_capture;
   logic                       rho_divide;
   logic                       rho_publish;
 
   // tracks, towers and rho
-  logic [TRACK_BITS-1:0]      tile_trk_data;
-  logic                       tile_trk_write;
-  logic [SLOT_BITS-1:0]       tile_trk_slot;
-  logic                       tile_trk_bank;
-  logic                       tile_trk_clear;
+  logic [TRACK_BITS-1:0]      trk_data_d;
+  logic                       trk_write_d;
+  logic [SLOT_BITS-1:0]       trk_slot_d;
+  logic                       trk_bank_d;
+  logic                       trk_clear_d;
   logic [TILES*SUM_BITS-1:0]  tower_data;
   logic [TILES-1:0]           tower_valid;
   logic [TILES*SUM_BITS-1:0]  tile_rho;
@@ -132,6 +124,17 @@ module egid import egid_pkg::*, egid_top_pkg::*; (
   logic [HALO_MASK_BITS-1:0]  tile_east_out_mask [TILES];
   logic [HALO_SAT_BITS-1:0]   tile_east_out_sat [TILES];
   logic [HALO_TOWER_BITS-1:0] tile_east_out_tower [TILES];
+  // broadcast registers beside each tile pair
+  logic                       pair_valid [TILE_PAIRS];
+  logic                       pair_start [TILE_PAIRS];
+  logic                       pair_cfg_load [TILE_PAIRS];
+  logic [TRACK_BITS-1:0]      pair_trk_data [TILE_PAIRS];
+  logic                       pair_trk_write [TILE_PAIRS];
+  logic [SLOT_BITS-1:0]       pair_trk_slot [TILE_PAIRS];
+  logic                       pair_trk_bank [TILE_PAIRS];
+  logic                       pair_trk_clear [TILE_PAIRS];
+  logic [SETTINGS_BITS-1:0]   pair_settings [TILE_PAIRS];
+
   logic [WORD_BITS-1:0]       chain_in_data [TILES];
   logic                       chain_in_valid [TILES];
   logic [WORD_BITS-1:0]       chain_out_data [TILES];
@@ -206,15 +209,7 @@ module egid import egid_pkg::*, egid_top_pkg::*; (
     .status             (status),
     .settings_apply     (settings_apply),
     .settings_pending   (settings_pending),
-    .cfg_seed_thr       (cfg_seed_thr),
-    .cfg_shape_k        (cfg_shape_k),
-    .cfg_match_deta     (cfg_match_deta),
-    .cfg_match_dphi     (cfg_match_dphi),
-    .cfg_cone_deta      (cfg_cone_deta),
-    .cfg_cone_dphi      (cfg_cone_dphi),
-    .cfg_trk_qual       (cfg_trk_qual),
-    .cfg_trk_iso        (cfg_trk_iso),
-    .cfg_tower_iso      (cfg_tower_iso),
+    .settings_next      (settings_next),
     .counts             (counts)
   );
 
@@ -239,9 +234,9 @@ module egid import egid_pkg::*, egid_top_pkg::*; (
     .accept           (accept),
     .track_window     (track_window),
     .settings_apply   (settings_apply),
-    .tile_valid       (tile_valid),
-    .tile_start       (tile_start),
-    .cfg_load         (cfg_load),
+    .tile_valid_d     (tile_valid_d),
+    .tile_start_d     (tile_start_d),
+    .cfg_load_d       (cfg_load_d),
     .chain_valid      (chain_start_valid),
     .rho_capture      (rho_capture),
     .rho_divide       (rho_divide),
@@ -258,11 +253,11 @@ module egid import egid_pkg::*, egid_top_pkg::*; (
     .trk_valid     (trk_valid),
     .accept        (accept),
     .track_window  (track_window),
-    .tile_data     (tile_trk_data),
-    .tile_write    (tile_trk_write),
-    .tile_slot     (tile_trk_slot),
-    .tile_bank     (tile_trk_bank),
-    .tile_clear    (tile_trk_clear),
+    .tile_data_d   (trk_data_d),
+    .tile_write_d  (trk_write_d),
+    .tile_slot_d   (trk_slot_d),
+    .tile_bank_d   (trk_bank_d),
+    .tile_clear_d  (trk_clear_d),
     .event_dropped (event_dropped)
   );
 
@@ -309,6 +304,33 @@ module egid import egid_pkg::*, egid_top_pkg::*; (
   assign east_out_sat = tile_east_out_sat[TILES-1];
   assign east_out_tower = tile_east_out_tower[TILES-1];
 
+  // broadcast registers, one set beside each tile pair
+  for (genvar p = 0; p < TILE_PAIRS; p++) begin : gen_pair
+    egid_broadcast u_broadcast (
+      .clk            (clk_core),
+      .scan_en        (scan_en),
+      .tile_valid_d   (tile_valid_d),
+      .tile_start_d   (tile_start_d),
+      .cfg_load_d     (cfg_load_d),
+      .tile_valid     (pair_valid[p]),
+      .tile_start     (pair_start[p]),
+      .cfg_load       (pair_cfg_load[p]),
+      .trk_data_d     (trk_data_d),
+      .trk_write_d    (trk_write_d),
+      .trk_slot_d     (trk_slot_d),
+      .trk_bank_d     (trk_bank_d),
+      .trk_clear_d    (trk_clear_d),
+      .trk_data       (pair_trk_data[p]),
+      .trk_write      (pair_trk_write[p]),
+      .trk_slot       (pair_trk_slot[p]),
+      .trk_bank       (pair_trk_bank[p]),
+      .trk_clear      (pair_trk_clear[p]),
+      .settings_apply (settings_apply),
+      .settings       (settings_next),
+      .applied        (pair_settings[p])
+    );
+  end
+
   // the tile row
   for (genvar k = 0; k < TILES; k++) begin : gen_tile
     if (k == 0) begin : gen_west_edge
@@ -344,24 +366,25 @@ module egid import egid_pkg::*, egid_top_pkg::*; (
       .rst_core_n      (tile_rst_n[k/2]),
       .tile_index      (4'(k)),
       .xtal_data       (row_data[k*TILE_BITS +: TILE_BITS]),
-      .xtal_valid      (tile_valid),
-      .xtal_start      (tile_start),
-      .cfg_load        (cfg_load),
-      .cfg_seed_thr    (cfg_seed_thr),
-      .cfg_shape_k     (cfg_shape_k),
-      .cfg_match_deta  (cfg_match_deta),
-      .cfg_match_dphi  (cfg_match_dphi),
-      .cfg_cone_deta   (cfg_cone_deta),
-      .cfg_cone_dphi   (cfg_cone_dphi),
-      .cfg_trk_qual    (cfg_trk_qual),
-      .cfg_trk_iso     (cfg_trk_iso),
-      .cfg_tower_iso   (cfg_tower_iso),
+      .xtal_valid      (pair_valid[k/2]),
+      .xtal_start      (pair_start[k/2]),
+      .cfg_load        (pair_cfg_load[k/2]),
+      // fields in the packing of egid_config's staging set
+      .cfg_seed_thr    (pair_settings[k/2][9:0]),
+      .cfg_shape_k     (pair_settings[k/2][17:10]),
+      .cfg_match_deta  (pair_settings[k/2][21:18]),
+      .cfg_match_dphi  (pair_settings[k/2][25:22]),
+      .cfg_cone_deta   (pair_settings[k/2][29:26]),
+      .cfg_cone_dphi   (pair_settings[k/2][33:30]),
+      .cfg_trk_qual    (pair_settings[k/2][37:34]),
+      .cfg_trk_iso     (pair_settings[k/2][51:38]),
+      .cfg_tower_iso   (pair_settings[k/2][65:52]),
       .rho_value       (tile_rho[k*SUM_BITS +: SUM_BITS]),
-      .trk_data        (tile_trk_data),
-      .trk_write       (tile_trk_write),
-      .trk_slot        (tile_trk_slot),
-      .trk_bank        (tile_trk_bank),
-      .trk_clear       (tile_trk_clear),
+      .trk_data        (pair_trk_data[k/2]),
+      .trk_write       (pair_trk_write[k/2]),
+      .trk_slot        (pair_trk_slot[k/2]),
+      .trk_bank        (pair_trk_bank[k/2]),
+      .trk_clear       (pair_trk_clear[k/2]),
       .tower_out_data  (tower_data[k*SUM_BITS +: SUM_BITS]),
       .tower_out_valid (tower_valid[k]),
       .chain_in_data   (chain_in_data[k]),

@@ -1,11 +1,11 @@
 // Settings transfer into clk_core and status snapshot back into pclk
 // A commit copies the staging registers into the committed set, which stays
 // still while a four-phase handshake moves it into the core's pending register.
-// The core applies the pending set at an accepted start and holds it on the cfg
-// bus. The other way, the pclk side keeps asking for snapshots of the counters,
+// The core applies the pending set at an accepted start: the registers that
+// hold it on the cfg bus sit beside each tile pair (egid_broadcast). The other way, the pclk side keeps asking for snapshots of the counters,
 // which the core copies one 8-bit segment a cycle, so that every carry has
 // reached the segment before it is copied.
-module egid_config import egid_pkg::*; (
+module egid_config import egid_pkg::*, egid_top_pkg::*; (
   input  logic             pclk,
   input  logic             apb_rst_n,
   input  logic             clk_core,
@@ -30,25 +30,15 @@ module egid_config import egid_pkg::*; (
   // core side
   input  logic             settings_apply,
   output logic             settings_pending,
-  output logic [9:0]       cfg_seed_thr,
-  output logic [7:0]       cfg_shape_k,
-  output logic [3:0]       cfg_match_deta,
-  output logic [3:0]       cfg_match_dphi,
-  output logic [3:0]       cfg_cone_deta,
-  output logic [3:0]       cfg_cone_dphi,
-  output logic [3:0]       cfg_trk_qual,
-  output logic [13:0]      cfg_trk_iso,
-  output logic [13:0]      cfg_tower_iso,
+  output logic [SETTINGS_BITS-1:0] settings_next,
   input  logic [3:0][31:0] counts
 );
 
-  localparam int SETTINGS_BITS = 10 + 8 + 5 * 4 + 2 * SUM_BITS;
   localparam int SEGMENTS = 4;
 
   logic [SETTINGS_BITS-1:0] staging;
   logic [SETTINGS_BITS-1:0] committed;
   logic [SETTINGS_BITS-1:0] pending;
-  logic [SETTINGS_BITS-1:0] applied;
 
   logic transfer_request;
   logic transfer_request_sync;
@@ -65,7 +55,6 @@ module egid_config import egid_pkg::*; (
   logic accept_set;
   logic committed_clock;
   logic pending_clock;
-  logic applied_clock;
 
   logic                snapshot_request;
   logic                snapshot_request_sync;
@@ -222,20 +211,8 @@ module egid_config import egid_pkg::*; (
     pending <= committed;
   end
 
-  // applied set on the cfg bus
-  egid_clock_gate u_applied_gate (
-    .clk     (clk_core),
-    .enable  (settings_apply),
-    .scan_en (scan_en),
-    .gclk    (applied_clock)
-  );
-
-  always_ff @(posedge applied_clock) begin
-    applied <= pending;
-  end
-
-  assign {cfg_tower_iso, cfg_trk_iso, cfg_trk_qual, cfg_cone_dphi, cfg_cone_deta, cfg_match_dphi,
-          cfg_match_deta, cfg_shape_k, cfg_seed_thr} = applied;
+  // The set that the next settings_apply loads into the applied registers
+  assign settings_next = pending;
 
   // snapshot, segment i copied i cycles after segment 0
   egid_sync u_snapshot_request_sync (

@@ -3,7 +3,9 @@
 // last accepted start is at least CROSSING_INTERVAL cycles back. Two phase
 // counters follow the current and the previous crossing in copy cycles (cycle 0
 // is the start at the south port), and every strobe to the tiles, the rho
-// steps and tile 0's chain input are decoded from them. Every strobe falls
+// steps and tile 0's chain input are decoded from them. The strobes to the
+// tiles leave as next values, for the registers beside each tile pair
+// (egid_broadcast). Every strobe falls
 // within twice CROSSING_INTERVAL of its start, so two counters are enough.
 module egid_timing import egid_pkg::*, egid_top_pkg::*; (
   input  logic clk,
@@ -14,9 +16,9 @@ module egid_timing import egid_pkg::*, egid_top_pkg::*; (
   output logic accept,
   output logic track_window,
   output logic settings_apply,
-  output logic tile_valid,
-  output logic tile_start,
-  output logic cfg_load,
+  output logic tile_valid_d,
+  output logic tile_start_d,
+  output logic cfg_load_d,
   output logic chain_valid,
   output logic rho_capture,
   output logic rho_divide,
@@ -105,19 +107,19 @@ module egid_timing import egid_pkg::*, egid_top_pkg::*; (
   end
 
   // Each strobe register is set in the cycle before the copy cycle that it marks.
+  // The tile strobes' registers sit beside the tile pairs, so their synchronous
+  // reset is applied here.
+  assign tile_valid_d = rst_n & row_valid & in_rows;
+  assign tile_start_d = rst_n & accept;
+  assign cfg_load_d = rst_n & settings_apply;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tile_valid <= 1'b0;
-      tile_start <= 1'b0;
-      cfg_load <= 1'b0;
       chain_valid <= 1'b0;
       rho_capture <= 1'b0;
       rho_divide <= 1'b0;
       rho_publish <= 1'b0;
     end else begin
-      tile_valid <= row_valid & in_rows;
-      tile_start <= accept;
-      cfg_load <= settings_apply;
       chain_valid <= in_range(phase, CHAIN_FIRST, CHAIN_LAST) | in_range(previous_phase, CHAIN_FIRST, CHAIN_LAST);
       rho_capture <= (phase == RHO_CAPTURE) | (previous_phase == RHO_CAPTURE);
       rho_divide <= (phase == RHO_DIVIDE) | (previous_phase == RHO_DIVIDE);

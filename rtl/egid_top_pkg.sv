@@ -18,4 +18,8 @@ package egid_top_pkg;
   localparam int RHO_HALF_BITS = RHO_TILE_BITS + 3;
   localparam int RHO_TOTAL_BITS = RHO_HALF_BITS + 1;
 
+  // settings on the cfg bus: seed threshold, shape k, five 4-bit windows and
+  // the two isolation limits
+  localparam int SETTINGS_BITS = 10 + 8 + 5 * 4 + 2 * SUM_BITS;
+
 endpackage

@@ -2,7 +2,9 @@
 // A track belongs to the crossing whose window (start to start + 25) holds its
 // port cycle. The first TRACK_SLOTS tracks of a window get slots in arrival
 // order in the bank of that crossing, and the others are dropped and counted.
-// One register stage drives the same broadcast to all twelve tiles.
+// The broadcast to the tiles leaves as next values, for the registers beside
+// each tile pair (egid_broadcast), which drive the same values to all twelve
+// tiles in the same cycle.
 module egid_tracks import egid_pkg::*; (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -10,11 +12,11 @@ module egid_tracks import egid_pkg::*; (
   input  logic                  trk_valid,
   input  logic                  accept,
   input  logic                  track_window,
-  output logic [TRACK_BITS-1:0] tile_data,
-  output logic                  tile_write,
-  output logic [SLOT_BITS-1:0]  tile_slot,
-  output logic                  tile_bank,
-  output logic                  tile_clear,
+  output logic [TRACK_BITS-1:0] tile_data_d,
+  output logic                  tile_write_d,
+  output logic [SLOT_BITS-1:0]  tile_slot_d,
+  output logic                  tile_bank_d,
+  output logic                  tile_clear_d,
   output logic                  event_dropped
 );
 
@@ -62,21 +64,12 @@ module egid_tracks import egid_pkg::*; (
   end
 
   // A track in the start cycle reaches the tiles together with the clear of
-  // its bank, and the tile keeps the write.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tile_write <= 1'b0;
-      tile_clear <= 1'b0;
-    end else begin
-      tile_write <= store;
-      tile_clear <= accept;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    tile_data <= track;
-    tile_slot <= slot;
-    tile_bank <= bank;
-  end
+  // its bank, and the tile keeps the write. Write and clear carry their
+  // synchronous reset here.
+  assign tile_write_d = rst_n & store;
+  assign tile_clear_d = rst_n & accept;
+  assign tile_data_d = track;
+  assign tile_slot_d = slot;
+  assign tile_bank_d = bank;
 
 endmodule

@@ -22,6 +22,7 @@ export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
   egid_timing.sv \
   egid_tracks.sv \
   egid_rho_stage.sv \
+  egid_broadcast.sv \
   egid_rho.sv \
   egid_status.sv \
   egid_output.sv \
