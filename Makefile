@@ -97,14 +97,22 @@ $(ECO)/6_final.gds: $(BUILD)/egid_tile/results/6_final.odb flow/scripts/eco.tcl 
 	$(eco_orfs) do-gds-merged
 	cp $(ECO)/6_1_merged.gds $(ECO)/6_final.gds
 
-# Timing views, one corner a session. The landing checks use views of the placed tile.
+# Timing views, one corner a session, the three sessions side by side. The landing
+# checks use views of the placed tile.
 view_sdc = VIEW_SDC=$(CURDIR)/flow/egid_tile/view.sdc VIEW_SIGNOFF=1
 top_view_sdc = VIEW_SDC=$(CURDIR)/flow/egid/func.sdc TIMING_VIEW=1
 define write_views
 	$(call run,$(2),flow/scripts/write_abstract.tcl,views_lef) VIEW_STAGE=$(1) $(3)
-	$(call run,$(2),flow/scripts/write_liberty.tcl,views_ss) VIEW_STAGE=$(1) VIEW_CORNER=ss $(3)
-	$(call run,$(2),flow/scripts/write_liberty.tcl,views_tt) VIEW_STAGE=$(1) VIEW_CORNER=tt $(3)
-	$(call run,$(2),flow/scripts/write_liberty.tcl,views_ff) VIEW_STAGE=$(1) VIEW_CORNER=ff $(3)
+	pids=""; \
+	for corner in ss tt ff; do \
+	  $(call run,$(2),flow/scripts/write_liberty.tcl,views_$$corner) VIEW_STAGE=$(1) VIEW_CORNER=$$corner $(3) \
+	    > $(BUILD)/$(2)/logs/views_$$corner.make.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -n 3 $(BUILD)/$(2)/logs/views_*.make.log; \
+	exit $$status
 endef
 
 # The tile's views and sign-off take the closing ECO's layout. The views are written
@@ -155,29 +163,35 @@ top-route: top-grt
 top-final: top-route
 	$(call orfs,egid) finish
 
-# The copy is signed off on the routed layout. The closing ECO (make top-eco) stays
-# a stage of its own: on top_route_4 its reroutes in the crowded north strip lost
-# 240 ps of setup on the settings broadcast (run top_eco_3).
-TOP_LAYOUT = $(BUILD)/egid/results
+# The copy is signed off on the closing ECO's layout (make top-eco), which mends the
+# last slew, setup and hold misses of the routed top in rounds (top_eco.tcl).
+TOP_ECO = $(BUILD)/egid/eco
+TOP_LAYOUT = $(TOP_ECO)
 
 # Pictures of the routed levels for runs/, in 64 colors to keep them small
 .PHONY: images
-images: top-final tile-eco-layout
+images: top-eco-layout tile-eco-layout
 	$(call run,egid_tile,flow/scripts/save_layout_image.tcl,6_image) IMAGE_WIDTH=240 RESULTS_DIR=$(ECO)
 	$(call run,egid,flow/scripts/save_layout_image.tcl,6_image) IMAGE_WIDTH=900 RESULTS_DIR=$(TOP_LAYOUT)
 	convert $(BUILD)/egid_tile/reports/6_final.png -colors 64 PNG8:runs/egid_tile_route.png
 	convert $(BUILD)/egid/reports/6_final.png -colors 64 PNG8:runs/egid_route.png
 
-# Closing ECO on the routed top, in a folder of its own: slew and hold repair on the
-# routed database, then the layout streamed out with the tiles.
-TOP_ECO = $(BUILD)/egid/eco
+# Closing ECO on the routed top, in a folder of its own, in rounds as at the tile:
+# sizing first, buffers where sizing can't reach, hold buffers, and only the nets
+# whose pins changed routed again; then the layout streamed out with the tiles. The
+# views and sign-off take the mended layout whether or not its margins were met, and
+# make top-eco fails when they were not.
 top_eco_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/egid/config.mk \
   WORK_HOME=$(BUILD)/egid RESULTS_DIR=$(TOP_ECO) LOG_DIR=$(TOP_ECO)/logs REPORTS_DIR=$(TOP_ECO)/reports \
   OBJECTS_DIR=$(BUILD)/egid/objects NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: top-eco
-top-eco: top-final
+.PHONY: top-eco top-eco-layout
+top-eco: top-eco-layout
+	tail -n 1 $(TOP_ECO)/eco_margins.txt
+	tail -n 1 $(TOP_ECO)/eco_margins.txt | grep -qx "margins met"
+
+top-eco-layout: top-final
 	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.gds
 
 $(TOP_ECO)/6_final.gds: $(BUILD)/egid/results/6_final.odb flow/scripts/top_eco.tcl flow/scripts/hold_fix.tcl
@@ -185,14 +199,20 @@ $(TOP_ECO)/6_final.gds: $(BUILD)/egid/results/6_final.odb flow/scripts/top_eco.t
 	mkdir -p $(TOP_ECO)
 	cp $(BUILD)/egid/results/6_final.odb $(BUILD)/egid/results/6_final.sdc \
 	  $(BUILD)/egid/results/6_final.spef $(TOP_ECO)/
-	$(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco
+	for round in 1 2 3 4; do \
+	  ECO_ROUND=$$round $(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_$$round \
+	    || exit 1; \
+	  tail -n 1 $(TOP_ECO)/eco_margins.txt | grep -q '^margins' && break; \
+	done
+	cat $(TOP_ECO)/eco_margins.txt
+	tail -n 1 $(TOP_ECO)/eco_margins.txt | grep -q '^margins'
 	$(top_eco_orfs) do-gds-merged
 	cp $(TOP_ECO)/6_1_merged.gds $(TOP_ECO)/6_final.gds
 
 # the copy's hand-off views, from the signed-off layout
 .PHONY: top-views
 TOP_VIEW_LIB = $(BUILD)/egid/views/egid_ff.lib
-top-views: top-final
+top-views: top-eco-layout
 	$(MAKE) --no-print-directory $(TOP_VIEW_LIB)
 
 $(TOP_VIEW_LIB): $(TOP_LAYOUT)/6_final.odb
@@ -254,7 +274,7 @@ ci-floorplan: tile-place
 
 # scan shift through every chain of the routed netlists
 .PHONY: scan-shift scan-shift-fail
-scan-shift: top-final tile-eco-layout
+scan-shift: top-eco-layout tile-eco-layout
 	scripts/scan_shift.sh egid_tile $(ECO)/6_final.v
 	scripts/scan_shift.sh egid $(TOP_LAYOUT)/6_final.v $(ECO)/6_final.v
 
@@ -325,12 +345,13 @@ signoff-tile: tile-views
 	signoff run signoff/egid_tile.toml -D layout=build/egid_tile/eco --out $(BUILD)/signoff/egid_tile
 
 signoff-top: top-views signoff-tile
-	signoff run signoff/egid.toml --out $(BUILD)/signoff/egid
+	signoff run signoff/egid.toml -D layout=build/egid/eco --out $(BUILD)/signoff/egid
 
 signoff: tile-eco-layout
 	status=0; \
 	$(MAKE) --no-print-directory tile-eco || status=1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-tile top-final || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-tile top-eco-layout || status=1; \
+	$(MAKE) --no-print-directory top-eco || status=1; \
 	$(MAKE) --no-print-directory -o signoff-tile signoff-top || status=1; \
 	$(MAKE) --no-print-directory -k -j2 flat-timing floorplan-figures scan-shift four-state two-copy model-agreement || status=1; \
 	exit $$status

@@ -39,3 +39,35 @@ Mutants caught       not run     20 of 30, control 80%
 
 Not run yet: coverage, gate-level simulation, mutants drawn at the tile's
 level, and the bench under Icarus.
+
+bench_3
+-------
+
+The copy's bench, coverage and mutants on commit 8ac0707, whose RTL moves
+the registers that drive the crossing strobes, the track broadcast and the
+applied settings into a copy beside each tile pair (``egid_broadcast``).
+The sign-off command ran ``bench`` and ``coverage`` in one run and
+``mutants`` in another:
+
+* bench: 16 of 16 runs pass, latency 66 cycles, crossing interval 26;
+* coverage: 100% and 99.6% of lines (267 of 268; not
+  ``rtl/egid_track_match.sv:350``);
+* mutants: 28 of 30 caught (93.3%), control 19 of 20 (95%); one mutant of
+  each draw was proved equivalent (a broadcast copy's ``trk_slot[3]``, which
+  no slot below six sets, and a tile's ``u_partner_gate`` enable stuck at 1).
+
+Three mutants survived, and none has a better test yet; they stay listed here
+as misses:
+
+* ``rtl/egid_chain.sv:43``, tile 4's ``in_word[39]`` (the valid bit of the
+  chain's input word) stuck at 1 in the compare that orders two words. The
+  likely cause, not checked: no bench case has tile 4's input word invalid
+  while its own word is valid at the same hand-off.
+* ``rtl/egid_clock_gate.sv:9``, a clock gate's clock inverted at the cell
+  of one of tile 0's ``u_sums`` column gates. Why no output word changes
+  was not found.
+* ``rtl/egid_config.sv:137``, ``u_config.snapshot_copy`` stuck at 1 as the
+  condition that clears ``snapshot_request`` (control draw). The likely
+  cause, not checked: the status runs read the counters after the traffic
+  has stopped, when a repeated snapshot gives the same values.
+
