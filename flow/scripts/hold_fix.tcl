@@ -17,7 +17,14 @@ foreach clock [all_clocks] {
 
 set fixed 0
 set inserted 0
-for { set round 0 } { $round < 3 } { incr round } {
+# A closing ECO times on extracted parasitics, which the estimate after a round
+# would replace, so it takes one round (HOLD_FIX_ROUNDS) and times again after
+# routing.
+set rounds 3
+if { [info exists ::env(HOLD_FIX_ROUNDS)] } {
+  set rounds $::env(HOLD_FIX_ROUNDS)
+}
+for { set round 0 } { $round < $rounds } { incr round } {
   # Path ends go stale once slack is queried or the netlist changes, so their
   # pins and slacks are copied out first.
   set candidates {}
@@ -105,6 +112,8 @@ for { set round 0 } { $round < 3 } { incr round } {
     }
     incr fixed
   }
-  estimate_parasitics -placement
+  if { ![info exists ::env(HOLD_FIX_ROUNDS)] } {
+    estimate_parasitics -placement
+  }
 }
 utl::info FLW 962 "Inserted $inserted hold buffers on $fixed load pins."

@@ -254,14 +254,17 @@ if { [sta::time_sta_ui [sta::worst_slack_cmd max]] < $setup_target } {
 eco_figures "after setup sizing"
 
 # Step 4: hold, with delay buffers on the short branches, only on paths under the
-# target (with the flow's 15 ps margin, a trial on run top_route_10 put 607 buffers
-# on 269 pins while hold met 9.5 ps). A hold path whose setup slack can't take the
-# whole margin gets what reaches the target.
+# target, in one pass on the extracted parasitics. With the flow's 15 ps margin a
+# trial on run top_route_10 put 607 buffers on 269 pins while hold met 9.5 ps, and
+# with three passes, each timed on the placement estimate that replaced the
+# extraction, trial top_trial_12 put 356 on 156 pins for 5 endpoints under 0. A hold
+# path whose setup slack can't take the whole margin gets what reaches the target.
 # The figures after each step time the new and changed nets without parasitics
 # of their own until the next round extracts them.
 if { [sta::time_sta_ui [sta::worst_slack_cmd min]] < $hold_target } {
   set ::env(HOLD_SLACK_MARGIN) $hold_target
   set ::env(HOLD_FIX_MIN_SLACK) $hold_target
+  set ::env(HOLD_FIX_ROUNDS) 1
   source $::env(FLOW_SCRIPTS)/hold_fix.tcl
   eco_figures "after hold"
 }
@@ -282,14 +285,18 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Changed cells, and the cells that abut a resized one in its row, whose pins can
-# lose the access point their old wire used (a first top ECO stopped in detailed
-# routing with DRT-1231 on a flop's SE pin beside an upsized clock buffer).
+# Changed and new cells, and the cells that abut one in its row, whose pins can
+# lose the access point their old wire used: detailed routing stopped with DRT-1231
+# on a flop's SE pin beside an upsized clock buffer (top_eco_3) and beside a new
+# hold buffer (trial top_trial_12).
 set resized_boxes {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before_insts $name]
-       && [list [[$inst getMaster] getName] {*}[$inst getLocation]] != [dict get $before_insts $name] } {
+  if { [$inst isBlock] || [string match "*FILLER*" [[$inst getMaster] getName]] } {
+    continue
+  }
+  if { ![dict exists $before_insts $name]
+       || [list [[$inst getMaster] getName] {*}[$inst getLocation]] != [dict get $before_insts $name] } {
     set box [$inst getBBox]
     lappend resized_boxes [list [expr { [$box xMin] - 60 }] [$box yMin] [expr { [$box xMax] + 60 }] [$box yMax]]
   }
