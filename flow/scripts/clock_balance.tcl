@@ -23,7 +23,11 @@ estimate_parasitics -placement
 # The trunk's group buffers reach three tiles each, the middle one by a shorter wire.
 # Each tile tap whose pin is clocked more than half a buffer before the latest tile
 # pin gets buffers ahead of it. The latest pin is taken once, before any buffer, so
-# that an overshoot does not raise the target of the others.
+# that an overshoot does not raise the target of the others. A pad into a tile's
+# clock pin takes about 31 ps at SS: counted as 18 ps, tiles 7 and 10, 10 ps early,
+# came out 21 ps late (run top_route_12), their registers' taps followed them, and
+# the copy's mean clock then led the end tiles' registers by some 30 ps, which the
+# halo inputs of tiles 0 and 11 lost.
 set tiles [egid_tiles $block]
 set pads 0
 set step {}
@@ -33,8 +37,8 @@ utl::info FLW 948 "Tile pins (ps): [lmap time $arrivals { format %.1f $time }]."
 for { set round 0 } { $round < 20 } { incr round } {
   set changed {}
   for { set index 0 } { $index < 12 } { incr index } {
-    # Half of the last step taken here, or of 18 ps, a pad buffer's delay at SS
-    set half [expr { [dict exists $step $index] ? [dict get $step $index] / 2.0 : 9.0 }]
+    # Half of the last step taken here, or of a pad's delay into a tile pin
+    set half [expr { [dict exists $step $index] ? [dict get $step $index] / 2.0 : 15.5 }]
     if { $latest - [lindex $arrivals $index] <= $half } {
       continue
     }
