@@ -345,7 +345,7 @@ signoff-tile: tile-views
 	signoff run signoff/egid_tile.toml -D layout=build/egid_tile/eco --out $(BUILD)/signoff/egid_tile
 
 signoff-top: top-views signoff-tile
-	signoff run signoff/egid.toml -D layout=build/egid/eco --out $(BUILD)/signoff/egid
+	signoff run signoff/egid.toml --out $(BUILD)/signoff/egid
 
 signoff: tile-eco-layout
 	status=0; \

@@ -61,7 +61,7 @@
       "+test=settings",
       "+test=rho",
       "+test=tracks",
-      "+test=protocol",
+      "+test=protocol +period_ns=2.829",
       "+test=core_reset",
       "+test=apb_reset",
       "+test=both_resets",

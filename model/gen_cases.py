@@ -15,7 +15,7 @@ from egid_model import Cycle, Event, Settings, DEFAULTS
 
 ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..")
 CASES = os.path.join(ROOT, "tests", "cases")
-CLOCKS = model.Clocks(943)
+PERIOD = 943
 RING = model.HALO_RING
 OPEN = model.HALO_OPEN
 FIRST_START = 150
@@ -158,8 +158,9 @@ def random_settings(rng):
 # case builder
 
 class Case:
-    def __init__(self, name, halo=RING, workload=False, seed=1):
+    def __init__(self, name, halo=RING, workload=False, seed=1, period=PERIOD):
         self.name = name
+        self.clocks = model.Clocks(period)
         self.halo = halo
         self.ring = halo == RING
         self.workload = workload
@@ -209,12 +210,12 @@ class Case:
 
     def apb(self, cycle, op, addr, data=None):
         self.events.append(Event(cycle, op, addr, data))
-        first = CLOCKS.pclk_at_or_after(CLOCKS.core_time(cycle))
+        first = self.clocks.pclk_at_or_after(self.clocks.core_time(cycle))
         self.apb_edge = max(first, self.apb_edge) + 2
         return self.apb_edge
 
     def apb_idle(self):
-        return CLOCKS.core_at_or_after(CLOCKS.pclk_time(self.apb_edge)) + 1
+        return self.clocks.core_at_or_after(self.clocks.pclk_time(self.apb_edge)) + 1
 
     def commit_plan(self, cycle, settings):
         """Registers to write and the guard band of a commit issued at cycle."""
@@ -223,12 +224,12 @@ class Case:
                                   self.staging.registers(), settings.registers()):
             if old != new:
                 writes.append((addr, new))
-        first = CLOCKS.pclk_at_or_after(CLOCKS.core_time(cycle))
+        first = self.clocks.pclk_at_or_after(self.clocks.core_time(cycle))
         edge = max(first, self.apb_edge) + 2 * (len(writes) + 1)
-        written = CLOCKS.pclk_time(edge)
+        written = self.clocks.pclk_time(edge)
         send = max(written, self.channel_free)
-        arrival = CLOCKS.core_at_or_after(send + model.PCLK_HALF + 8 * CLOCKS.period)
-        made = CLOCKS.core_at_or_after(written)
+        arrival = self.clocks.core_at_or_after(send + model.PCLK_HALF + 8 * self.clocks.period)
+        made = self.clocks.core_at_or_after(written)
         return writes, edge, made, arrival, send
 
     def commit(self, cycle, settings, search=True, limit=600, queue=False):
@@ -237,7 +238,7 @@ class Case:
             cycle = max(cycle, self.events[-1].cycle)
         for attempt in range(limit if search else 1):
             writes, edge, made, arrival, send = self.commit_plan(cycle + attempt, settings)
-            queued = send > CLOCKS.pclk_time(edge)
+            queued = send > self.clocks.pclk_time(edge)
             if queued and not queue and search:
                 continue
             if not any(made - 2 <= start <= arrival + 2 for start in self.starts):
@@ -267,17 +268,17 @@ class Case:
 
     def apb_reset(self, cycle, length=4):
         self.events.append(Event(cycle, model.OP_APB_RESET, 0, length))
-        first = CLOCKS.pclk_at_or_after(CLOCKS.core_time(cycle))
+        first = self.clocks.pclk_at_or_after(self.clocks.core_time(cycle))
         self.channel_free = 0
         self.staging = DEFAULTS
         return first, first + length
 
     def request_arrival(self, release):
         """Latest arrival of the set that the core asks for when it leaves reset."""
-        asked = CLOCKS.core_time(release + 4) + 2 * model.PCLK_HALF
+        asked = self.clocks.core_time(release + 4) + 2 * model.PCLK_HALF
         send = max(asked, self.channel_free)
         self.channel_free = send + model.TRANSFER_PCLK * model.PCLK_HALF
-        return CLOCKS.core_at_or_after(send + model.PCLK_HALF + 8 * CLOCKS.period)
+        return self.clocks.core_at_or_after(send + model.PCLK_HALF + 8 * self.clocks.period)
 
     def last_activity(self):
         return max(cycle for cycle, line in self.lines.items() if line.valid or line.trk_valid or line.start)
@@ -294,7 +295,7 @@ class Case:
 
         length = end + 1
         stim = [self.lines.get(cycle) or Cycle() for cycle in range(length)]
-        result = model.run(stim, self.events, self.halo)
+        result = model.run(stim, self.events, self.halo, period_ps=self.clocks.period)
         if result.apb_done_cycle >= end:
             raise RuntimeError("%s: APB still busy at the end" % self.name)
         for check in self.checks:
@@ -302,7 +303,7 @@ class Case:
 
         folder = os.path.join(out, self.name)
         os.makedirs(folder, exist_ok=True)
-        params = [self.halo, length, len(self.events), len(result.crossings), int(self.workload)]
+        params = [self.halo, length, len(self.events), len(result.crossings), int(self.workload), self.clocks.period]
         files = {
             "params.hex": ["%08x" % value for value in params],
             "stim.hex": ["%0159x" % line.encode() for line in stim],
@@ -1119,7 +1120,10 @@ def cone_sweep(case, start):
 
 
 def protocol():
-    case = Case("protocol", seed=808)
+    # The core runs at a third of its rate here, so that the settings and
+    # snapshot handshakes also meet a clock ratio other than the nominal one.
+    # A handshake that leans on the nominal ratio can stall there for good.
+    case = Case("protocol", seed=808, period=3 * PERIOD)
     rng = case.rng
 
     def rows():
@@ -1278,7 +1282,7 @@ def apb_reset():
     # presetn in mid-traffic; the first read is held through the reset
     assert_at = end - PACE + 5
     first, release = case.apb_reset(assert_at, 4)
-    read_at = CLOCKS.core_at_or_after(CLOCKS.pclk_time(first + 1)) + 1
+    read_at = case.clocks.core_at_or_after(case.clocks.pclk_time(first + 1)) + 1
     # the queue estimate knows nothing of apb_pready, so it is set by hand here
     case.apb_edge = 0
     case.apb(read_at, model.OP_READ, model.ADDR_SEED)
@@ -1286,7 +1290,7 @@ def apb_reset():
     case.apb(read_at, model.OP_READ, model.ADDR_MATCH)
     case.apb(read_at, model.OP_READ, model.ADDR_ISO)
     case.apb(read_at, model.OP_READ, model.ADDR_ID)
-    release_cycle = CLOCKS.core_at_or_after(CLOCKS.pclk_time(release))
+    release_cycle = case.clocks.core_at_or_after(case.clocks.pclk_time(release))
     later = release_cycle + 45
     traffic(case, later, 12, thresholds=(16, 45))
     case.commit(later + 5 * PACE, random_settings(rng))
@@ -1305,7 +1309,7 @@ def both_resets():
     first, apb_release = case.apb_reset(assert_at, 4)
     quiet_before(case, release)
     case.starts = [start for start in case.starts if start < release]
-    apb_release_cycle = CLOCKS.core_at_or_after(CLOCKS.pclk_time(apb_release))
+    apb_release_cycle = case.clocks.core_at_or_after(case.clocks.pclk_time(apb_release))
     arrival = case.request_arrival(release)
     end = traffic(case, max(release + 64, apb_release_cycle + 45, arrival + 3), 4, thresholds=(16, 50))
     # a core reset in each cycle of a settings transfer
@@ -1333,7 +1337,7 @@ def both_resets():
         rows, tracks = default_crossing(rng, tile)
         case.feed(start, rows, tracks)
         start += PACE
-    apb_release_cycle = CLOCKS.core_at_or_after(CLOCKS.pclk_time(apb_release))
+    apb_release_cycle = case.clocks.core_at_or_after(case.clocks.pclk_time(apb_release))
     if start + 40 > apb_release_cycle:
         raise RuntimeError("both_resets: presetn ends inside the crossings on reset values")
     end = traffic(case, apb_release_cycle + 45, 2)

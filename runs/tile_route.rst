@@ -185,3 +185,46 @@ next clean build has to show. The sign-off command on tile_eco_3 again,
 after the copy's RTL files that the tile's bench reads had changed, failed
 only on its pending row, under which nothing failed any more, and the row
 is removed.
+
+tile_eco_4
+----------
+
+The closing ECO of commit bbec3ed (setup target +8 ps) on the kept routed
+tile, which equals tile_route_2 and both clean builds, at NUM_CORES = 4
+(``make -o tile-final tile-views``). Round 1 met hold with 381 buffers on
+378 pins, round 2 mended setup and 11 more hold pins, and round 3 found the
+margins met::
+
+    before round 1: setup 4.2 ps, hold -14.5 ps, slew and capacitance 0 pins
+    before round 2: setup 6.2 ps, hold 7.7 ps, slew and capacitance 0 pins
+    before round 3: setup 8.8 ps, hold 6.4 ps, slew and capacitance 0 pins
+    margins met
+
+The views were written with VIEW_SIGNOFF, the three corners side by side.
+The sign-off command on this layout, run from a clean worktree of commit
+3747800 over the same build folder, ends SIGNOFF PASS::
+
+    slack   setup/func/SS pass 2.97 ps, chain_in_valid to u_chain/entry[188]
+            hold/func/SS pass 23.4 ps; hold 10.2 ps at FF
+    clocks  port skew 28.4 ps at SS (at most 47.15), clock-pin slew 32.8 ps at TT
+    ir      0.27% on VDD, power 4.06 mW (workload, TT)
+    SIGNOFF PASS egid_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+``lock`` is not applicable there because the worktree has no copy of the
+locked limits beside it; ``signoff lock`` passes in the main checkout. The
+flow's extraction again read setup about 6 ps better than sign-off (+8.8
+against +2.97 ps).
+
+=================== ============= ============
+Figure              tile_clean_a  tile_eco_4
+=================== ============= ============
+Setup at SS         -2.2 ps       +2.97 ps
+Hold at FF          pass          +10.2 ps
+Hold buffers, ECO   384 + 0       381 + 11
+Verdict             FAIL (slack)  PASS
+=================== ============= ============
+
+The new tile is slower on the halo inputs seen from the copy: the view's
+setup time at ``east_in_sat[19]`` rose from 153.3 to 184.4 ps (at 10 ps of
+slew), most likely from hold buffers that round 1 put on those inputs (not
+traced path by path).

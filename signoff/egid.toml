@@ -4,9 +4,9 @@ design = "designs/egid.json"
 # twelve hardened tiles, simulated as RTL in the top's bench
 patience = 4
 
-# The routed top, or the closing ECO's result with -D layout=build/egid/eco
+# The closing ECO's layout, or the routed top with -D layout=build/egid/results
 [vars]
-layout = "build/egid/results"
+layout = "build/egid/eco"
 
 [files]
 synth = "build/egid/results/1_2_yosys.v"

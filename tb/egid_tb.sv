@@ -19,6 +19,8 @@ module egid_tb;
   localparam int CORE_RESET_SETTLE = 5;
   localparam int APB_RESET_SETTLE = 4;
   localparam real PCLK_PERIOD = 10.0;
+  localparam int MIN_PERIOD_PS = 500;
+  localparam int MAX_PERIOD_PS = 20000;
   localparam longint PCLK_PERIOD_HALF_PS = 20000;
   localparam real SAMPLE_AHEAD = 0.001;
 
@@ -152,6 +154,7 @@ module egid_tb;
   real period;
   longint period_ps;
   logic [31:0] params [8];
+  real period_given;
   stimulus_line_t stimulus [MAX_LINES];
   case_event_t case_events [MAX_EVENTS];
   crossing_t expected [MAX_CROSSINGS];
@@ -269,8 +272,8 @@ module egid_tb;
     foreach (params[index])
       params[index] = '1;
     $readmemh({folder, "/params.hex"}, params);
-    if (params[4] === '1 || $isunknown(params[4]) || params[5] !== '1)
-      fail("params.hex does not hold five words");
+    if (params[5] === '1 || $isunknown(params[5]) || params[6] !== '1)
+      fail("params.hex does not hold six words");
     if (params[0] > 1 || params[4] > 1)
       fail($sformatf("params.hex: halo mode %0d or workload flag %0d out of range", params[0], params[4]));
     if (params[1] == 0 || params[1] > MAX_LINES)
@@ -279,6 +282,8 @@ module egid_tb;
       fail($sformatf("params.hex: %0d events, the bench holds 1 to %0d", params[2], MAX_EVENTS));
     if (params[3] > MAX_CROSSINGS)
       fail($sformatf("params.hex: %0d crossings, the bench holds up to %0d", params[3], MAX_CROSSINGS));
+    if (params[5] < MIN_PERIOD_PS || params[5] > MAX_PERIOD_PS)
+      fail($sformatf("params.hex: clk_core period of %0d ps, the bench runs %0d to %0d ps", params[5], MIN_PERIOD_PS, MAX_PERIOD_PS));
     if (finished)
       return;
     ring = params[0][0];
@@ -286,6 +291,8 @@ module egid_tb;
     event_count = int'(params[2]);
     crossing_count = int'(params[3]);
     workload = params[4][0];
+    period_ps = longint'(params[5]);
+    period = real'(period_ps) / 1000.0;
 
     foreach (stimulus[index])
       stimulus[index] = '1;
@@ -642,14 +649,16 @@ module egid_tb;
     test_name = "";
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test=<run> given");
-    period = 0.943;
-    if ($value$plusargs("period_ns=%f", period) && period <= 0.01)
-      fail($sformatf("+period_ns=%f is not a usable period", period));
-    period_ps = longint'($rtoi(period * 1000.0 + 0.5));
     folder = {"tests/cases/", test_name};
 
     if (!finished)
       load_case();
+
+    // The case was timed for its own clk_core period, so a +period_ns must
+    // give the same one. The first +period_ns on the command line counts.
+    if (!finished && $value$plusargs("period_ns=%f", period_given)
+        && longint'($rtoi(period_given * 1000.0 + 0.5)) != period_ps)
+      fail($sformatf("+period_ns=%0.3f, but the case was made for a clk_core period of %0d ps", period_given, period_ps));
     if (!finished)
       fork
         run_core();
