@@ -337,7 +337,46 @@ foreach net [$block getNets] {
 }
 utl::info FLW 970 "Round $eco_round: [llength $resized_boxes] cells changed, [dict size $neighbors] beside them, $touched nets routed again."
 global_route -end_incremental -allow_congestion
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$eco_round.rpt -verbose 1
+
+# Detailed routing can stop with DRT-1231 on a pin that lost its access point,
+# also on a net that the edits did not touch (run top_route_12, round 1: a rho
+# flop's SE pin). The nets of each such cell then lose their wires too, and the
+# routing runs again, at most three times.
+for { set try 1 } { 1 } { incr try } {
+  utl::teeStringBegin
+  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$eco_round.rpt -verbose 1 } message]
+  set text [utl::teeStringEnd]
+  if { !$failed } {
+    break
+  }
+  set cells {}
+  foreach { match pin } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    dict set cells [string range $pin 0 [expr { [string last / $pin] - 1 }]] 1
+  }
+  if { $try >= 3 || [dict size $cells] == 0 } {
+    utl::error FLW 978 "Detailed routing failed ($message) after $try tries."
+  }
+  global_route -start_incremental
+  set rerouted 0
+  foreach name [dict keys $cells] {
+    set inst [$block findInst $name]
+    if { $inst == "NULL" } {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if { $inst == "NULL" } {
+      utl::error FLW 979 "No cell $name for a pin without access point."
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+        incr rerouted
+      }
+    }
+  }
+  utl::info FLW 980 "Try $try: [dict size $cells] cells without pin access, $rerouted more nets routed again."
+  global_route -end_incremental -allow_congestion
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 
