@@ -200,8 +200,11 @@ $(TOP_ECO)/6_final.gds: $(BUILD)/egid/results/6_final.odb flow/scripts/top_eco.t
 	cp $(BUILD)/egid/results/6_final.odb $(BUILD)/egid/results/6_final.sdc \
 	  $(BUILD)/egid/results/6_final.spef $(TOP_ECO)/
 	for round in 1 2 3 4; do \
-	  ECO_ROUND=$$round $(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl RUN_LOG_NAME_STEM=eco_$$round \
-	    || exit 1; \
+	  for try in 1 2 3; do \
+	    ECO_ROUND=$$round $(top_eco_orfs) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco.tcl \
+	      RUN_LOG_NAME_STEM=eco_$$round && break; \
+	    grep -q "FLW-0979" $(TOP_ECO)/logs/eco_$$round.log && test $$try -lt 3 || exit 1; \
+	  done; \
 	  tail -n 1 $(TOP_ECO)/eco_margins.txt | grep -q '^margins' && break; \
 	done
 	cat $(TOP_ECO)/eco_margins.txt

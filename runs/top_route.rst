@@ -718,3 +718,79 @@ routing cleared its overflow in 7 extra iterations; after the repairs the
 global routes read setup -31.4 ps (u_timing/cfg_load into tile 11's
 cfg_load, behind seven repeaters) and hold +13.8 ps. Detailed routing
 reached 0 violations.
+
+top_eco_4 (trial on top_route_10)
+---------------------------------
+
+The closing ECO in rounds (top_eco.tcl of commit eedcc5c) on a copy of
+top_route_10's routed database, in a scratch folder at NUM_CORES = 4. The
+first round sized 3 drivers of slow nets and buffered 3 that sizing could
+not reach, and setup by sizing alone (13 cells moved to a faster threshold
+flavor) took the worst path from -52.2 to +8.1 ps on the round's own
+extraction. A first try used the flow's 15 ps hold margin and three hold
+passes, and put 607 hold buffers on 269 pins although hold met 9.5 ps, so
+the ECO now mends hold only under its target. The second try routed 80 nets
+again and read::
+
+    before round 1: setup -52.2 ps, hold 9.5 ps, slew and capacitance 7 pins
+    before round 2: setup 8.3 ps, hold 9.4 ps, slew and capacitance 1 pins
+
+Round 2 buffered the last pin and was stopped while routing, since the RTL
+had moved on. Sign-off was not run on this layout.
+
+top_trial_12
+------------
+
+RTL of commit 8ac0707 (broadcast registers beside each tile pair) with the
+flow of that commit, from synthesis in a scratch folder at NUM_CORES = 8 to
+global routing and 6 after, on tile_eco_3's views. Global routing cleared
+its overflow in 12 extra iterations and read setup +18.4 ps and hold
++15.0 ps after the repairs; the routed and extracted copy read setup
++35.4 ps, hold -6.1 ps (five scan paths into ``u_config/settings_next``) and
+6 slew pins. Its ECO showed two faults of the new stage: three hold passes,
+each timed on a placement estimate that replaced the extraction, put 356
+buffers on 156 pins for those five endpoints, and detailed routing stopped
+with DRT-1231 on a flop's SE pin beside a new hold buffer. The hold fix now
+takes one pass in the ECO (5 buffers then), and new cells count as changed
+ones. Not signed off: the tile views were the old ones.
+
+top_route_12
+------------
+
+The RTL of top_trial_12 and the flow of commit 3747800 in ``build/egid`` at
+NUM_CORES = 8, on the views of tile_eco_4. At the tree step the tile pins
+arrived from 212.8 to 223.3 ps; tiles 7 and 10, 10 ps early, got one pad
+each and came out 21 ps late (214.7 to 244.5 ps), and their registers'
+taps followed them. On the global routes the pins spread from 239.1 to
+274.5 ps and setup read -38.3 ps, on the halo inputs of tiles 0 and 11::
+
+    east_in_sat[19] (in)   input external delay 460.0 from the mean clock 508.3
+    input385/Y (BUFx2_ASAP7_75t_SL)         17.7
+    gen_tile[11].u_tile/clk_core             clock 219.2, library setup 184.3
+    slack (VIOLATED)                        -38.3
+
+The copy's port budgets count from the mean clock arrival at its registers,
+and the pads had raised that mean about 30 ps above the end tiles'
+registers (design review A8). The new tile's setup time at that pin also
+rose by 31 ps (Tile routing and sign-off, section tile_eco_4). The routed and extracted copy read
+setup -3.2 ps, hold -2.4 ps and 13 slew pins (nine inputs in tile 5's rho
+stage at 380 ps behind one driver). The ECO's first round sized 5 drivers,
+buffered 2 nets, reached setup +8.9 ps by sizing and hold +7.0 ps with one
+buffer on its own estimate, and routed 28 nets again; detailed routing
+stopped with DRT-1231 on a rho flop's SE pin, in a row the edits had not
+touched, and the ECO now routes such cells' nets again and retries. The run
+was left for top_route_13.
+
+top_route_13
+------------
+
+Flow of commit b0a8dd3, which pads a tile clock pin only when it is more
+than half a pad (31 ps at SS) early, from synthesis in a scratch folder at
+NUM_CORES = 6 on the views of tile_eco_4; the routed database was then
+copied to ``build/egid`` for the ECO and sign-off. No tile pin took a pad at
+the tree step (212.8 to 223.3 ps), the pins spread from 231.0 to 252.7 ps on
+the global routes, and global routing cleared its overflow in 12 extra
+iterations with setup -9.8 ps and hold +15.0 ps after the repairs. Detailed
+routing reached 0 violations. The extracted copy read::
+
+    before round 1: setup 8.5 ps, hold -1.0 ps, slew and capacitance 26 pins

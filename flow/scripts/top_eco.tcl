@@ -57,8 +57,9 @@ if { $eco_round == 1 } {
 } else {
   set log [open $log_file r]
   foreach line [split [read $log] "\n"] {
-    if { [regexp {^before round \d+: setup (\S+) ps, hold (\S+) ps, slew and capacitance (\d+)} $line \
-          -> last_setup last_hold last_electrical] } {
+    # A round tried again after DRT-1231 finds its own line, which does not count.
+    if { [regexp {^before round (\d+): setup (\S+) ps, hold (\S+) ps, slew and capacitance (\d+)} $line \
+          -> round last_setup last_hold last_electrical] && $round < $eco_round } {
       set previous [list $last_setup $last_hold $last_electrical]
     }
   }
@@ -335,47 +336,51 @@ foreach net [$block getNets] {
     incr touched
   }
 }
-utl::info FLW 970 "Round $eco_round: [llength $resized_boxes] cells changed, [dict size $neighbors] beside them, $touched nets routed again."
-global_route -end_incremental -allow_congestion
-
-# Detailed routing can stop with DRT-1231 on a pin that lost its access point,
-# also on a net that the edits did not touch (run top_route_12, round 1: a rho
-# flop's SE pin). The nets of each such cell then lose their wires too, and the
-# routing runs again, at most three times.
-for { set try 1 } { 1 } { incr try } {
-  utl::teeStringBegin
-  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$eco_round.rpt -verbose 1 } message]
-  set text [utl::teeStringEnd]
-  if { !$failed } {
-    break
-  }
-  set cells {}
-  foreach { match pin } [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    dict set cells [string range $pin 0 [expr { [string last / $pin] - 1 }]] 1
-  }
-  if { $try >= 3 || [dict size $cells] == 0 } {
-    utl::error FLW 978 "Detailed routing failed ($message) after $try tries."
-  }
-  global_route -start_incremental
-  set rerouted 0
-  foreach name [dict keys $cells] {
+# Cells whose pins had no access point in an earlier try of this round
+if { [file exists $::env(RESULTS_DIR)/eco_access_cells_$eco_round.txt] } {
+  set stream [open $::env(RESULTS_DIR)/eco_access_cells_$eco_round.txt]
+  foreach name [lsort -unique [split [string trim [read $stream]] "\n"]] {
     set inst [$block findInst $name]
     if { $inst == "NULL" } {
       set inst [$block findInst [string map {\\ {}} $name]]
     }
     if { $inst == "NULL" } {
-      utl::error FLW 979 "No cell $name for a pin without access point."
+      utl::error FLW 981 "No cell $name from eco_access_cells_$eco_round.txt."
     }
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if { $net != "NULL" && ![$net isSpecial] && [$net getWire] != "NULL" } {
         odb::dbWire_destroy [$net getWire]
-        incr rerouted
+        incr touched
       }
     }
   }
-  utl::info FLW 980 "Try $try: [dict size $cells] cells without pin access, $rerouted more nets routed again."
-  global_route -end_incremental -allow_congestion
+  close $stream
+}
+utl::info FLW 970 "Round $eco_round: [llength $resized_boxes] cells changed, [dict size $neighbors] beside them, $touched nets routed again."
+global_route -end_incremental -allow_congestion
+
+# Detailed routing can stop with DRT-1231 on a pin that lost its access point,
+# also in a row that the edits did not touch (runs top_route_12 and top_route_13:
+# scan flops' SE pins). Run again in the same session, the router started from
+# 10,000 violations and ended with 112 after 64 iterations. So the round stops,
+# the cells go into eco_access_cells_ROUND.txt, and make runs the round again from the
+# same database, with those cells' nets routed again as well.
+set access_file $::env(RESULTS_DIR)/eco_access_cells_$eco_round.txt
+utl::teeStringBegin
+set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc_$eco_round.rpt -verbose 1 } message]
+set text [utl::teeStringEnd]
+if { $failed } {
+  set cells [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  if { $cells == {} } {
+    utl::error FLW 978 "Detailed routing failed: $message"
+  }
+  set stream [open $access_file a]
+  foreach { match pin } $cells {
+    puts $stream [string range $pin 0 [expr { [string last / $pin] - 1 }]]
+  }
+  close $stream
+  utl::error FLW 979 "Detailed routing found [expr { [llength $cells] / 2 }] pins without access point; listed for the round's next try."
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
