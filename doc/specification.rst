@@ -521,44 +521,46 @@ copy.
 Level              Estimate       Synthesized  Placed    Run
 ================== ============== ============ ========= ============
 tile               about 26,000   31,467       35,236    tile_eco_3
-top's own logic    about 15,000   6,020        11,958    top_route_8
-copy with 12 tiles about 327,000  383,624      434,790   top_route_8
+top's own logic    about 15,000   11,775       17,541    top_route_13
+copy with 12 tiles about 327,000  389,379      363,295   top_route_13
 ================== ============== ============ ========= ============
 
 Synthesized counts are the cells of the synthesized netlist, and placed
 counts the standard cells of the routed layout without taps and fill. The
 copy's figures are twelve tiles plus the top's own logic (for example
-12 x 31,467 + 6,020 = 383,624), and the requirements round its estimate to
+12 x 31,467 + 11,775 = 389,379), and the requirements round its estimate to
 about 330,000. The tile comes out 21% above its estimate at synthesis, and
 placement adds 3,769 cells to it, mostly the clock tree, the hold chains
 behind the halo, chain and scan inputs, and hold buffers. The top's own
-logic is 40% of its estimate. Nearly 30% of its cells are flops (1,766,
-with 29 clock gates), and the rho unit is its only large block of
-arithmetic. Its placed count is about twice the synthesized one, because
+logic is 78% of its estimate. Nearly a quarter of its cells are flops
+(2,707), and the rho unit, which adds the tower sums beside every tile, is
+its only large block of arithmetic. Its placed count is half again the
+synthesized one, because
 its nets run along strips 645 um long and take repeaters, and because the
 clock trunk, its balance pads and the hold buffers of the top all stand in
 the strips.
 
 The top's own cells by unit are counted from the flow's synthesis
-statistics of the top (``synth_stat.txt``) for the synthesis that run
-top_route_8 was built from. The synthesis keeps the hierarchy, so each unit
-is counted with its clock gates and synchronizers.
+statistics of the top (``synth_stat.txt``) for the synthesis that runs
+top_route_12 and top_route_13 were built from. The synthesis keeps the
+hierarchy, so each unit is counted with its clock gates and synchronizers.
 
-============ =============================================== ======= =======
-Unit         Function                                        Cells   Flops
-============ =============================================== ======= =======
-``u_feed``   south port registers of the crystal feed        1,206   602
-``u_timing`` crossing acceptance and the crossing strobes    152     24
-``u_tracks`` track window, slots and broadcast to the tiles  178     77
-``u_rho``    rho from the previous crossing's tower sums     1,905   308
-``u_status`` status counters                                 728     156
-``u_output`` candidate output register                       157     49
-``u_config`` settings transfer and status snapshot           1,132   475
-``u_apb``    APB3 slave and staging registers                526     66
-``u_reset``  reset synchronizers and the core reset tree     25      9
-``egid``     tie cells and the ``scan_out`` drivers          11      0
-total                                                        6,020   1,766
-============ =============================================== ======= =======
+=============== =============================================== ======= =======
+Unit            Function                                        Cells   Flops
+=============== =============================================== ======= =======
+``u_feed``      south port registers of the crystal feed        1,206   602
+``u_timing``    crossing acceptance and the crossing strobes    156     23
+``u_tracks``    track window, slots and the track broadcast     98      38
+``u_broadcast`` broadcast registers beside each tile pair (six) 1,302   648
+``u_rho``       rho from the previous crossing's tower sums     6,537   692
+``u_status``    status counters                                 728     156
+``u_output``    candidate output register                       157     49
+``u_config``    settings transfer and status snapshot           999     409
+``u_apb``       APB3 slave and staging registers                526     66
+``u_reset``     reset synchronizers and the core reset copies   55      24
+``egid``        tie cells and the ``scan_out`` drivers          11      0
+total                                                           11,775  2,707
+=============== =============================================== ======= =======
 
 Every top-level function that the requirements name is present, and the
 bench runs below check it against the model.
@@ -568,7 +570,7 @@ Function             Units                                  Bench runs
 ==================== ====================================== ===================================================
 APB registers        ``u_apb``, ``u_config``, ``u_status``  ``settings``, ``protocol``, ``apb_reset``, ``both_resets``
 crossing timing      ``u_timing``, ``u_feed``               ``protocol``, ``core_reset``, ``workload``
-track distribution   ``u_tracks``                           ``tracks``
+track distribution   ``u_tracks``, ``u_broadcast``          ``tracks``
 rho                  ``u_rho``                              ``rho``
 ==================== ====================================== ===================================================
 

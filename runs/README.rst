@@ -50,9 +50,15 @@ top_route_10              top     sign-off    -52.2        -193.2    +1.6      0
 top_route_11              top     placement   n/a          n/a       n/a       n/a    n/a      n/a   n/a         rho groups moved; DPL-0036
 tile_clean_a              tile    sign-off    -2.2         -3.2      pass      0      0        n/a   n/a          clean build, ECO in rounds
 tile_clean_b              tile    ECO         +4.5         n/a       +8.5      n/a    n/a      n/a   n/a          clean build, same as tile_clean_a
+tile_eco_4                tile    sign-off    +2.97        0         +10.2     0      0        n/a   n/a         ECO setup target +8 ps, in rounds
+top_eco_4                 top     ECO         +8.3 (ext)   n/a       +9.4      n/a    n/a      n/a   n/a         targeted ECO trial on top_route_10
+top_trial_12              top     detail rt   +35.4 (ext)  n/a       -6.1      0      0        n/a   n/a         broadcast registers; old tile views
+top_route_12              top     detail rt   -3.2 (ext)   n/a       -2.4      0      0        n/a   n/a         tiles 7 and 10 padded 21 ps late; left
+top_route_13              top     sign-off    +12.0        0         +8.3      0      0        n/a   17,541 own  tile pins padded past half a pad; ECO
 ========================= ======= =========== ============ ========= ========= ====== ======== ===== =========== ===============================
 
-Cells are placed standard cells without taps. Utilization counts cells and
+Rows marked (ext) read the flow's own extraction of the routed layout, not
+sign-off. Cells are placed standard cells without taps. Utilization counts cells and
 taps over the core. The top_cts_2 to top_grt_4 rows are trials on the
 previous session's tile views, in a scratch folder (record in
 top_route.rst). runs/signoff.csv holds the main figures of each level's

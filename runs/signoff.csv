@@ -1,19 +1,19 @@
 name,figure,value
 egid,bench_crossing_interval_cycles,26
 egid,bench_latency_cycles,66
-egid,cell_area_um2,1704.26
-egid,core_area_um2,107813
-egid,die_area_um2,108303
+egid,cell_area_um2,2464.11
+egid,core_area_um2,108510
+egid,die_area_um2,108999
 egid,excepted_endpoints,808
 egid,exceptions,14
-egid,hold_slack_ns,0.009583
+egid,hold_slack_ns,0.008349
 egid,max_delays_ns,0.943
 egid,period_ns,0.943
-egid,power_mw,53.7761
-egid,setup_slack_ns,-0.033639
-egid,synth_cells,6020
-egid,timed_endpoints,15737
-egid,wire_length_um,211859
+egid,power_mw,55.921
+egid,setup_slack_ns,0.011983
+egid,synth_cells,11775
+egid,timed_endpoints,19503
+egid,wire_length_um,230128
 egid_tile,bench_crossing_interval_cycles,26
 egid_tile,bench_latency_cycles,66
 egid_tile,cell_area_um2,4857.4

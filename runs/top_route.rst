@@ -794,3 +794,67 @@ iterations with setup -9.8 ps and hold +15.0 ps after the repairs. Detailed
 routing reached 0 violations. The extracted copy read::
 
     before round 1: setup 8.5 ps, hold -1.0 ps, slew and capacitance 26 pins
+    before round 2: setup 8.5 ps, hold 5.5 ps, slew and capacitance 1 pins
+    before round 3: setup 8.5 ps, hold 5.5 ps, slew and capacitance 0 pins
+    margins met
+
+The sign-off command on the routed copy before its ECO (``-D
+layout=build/egid/results``) met setup +12.0 ps at SS (``west_in_sat[19]``
+into tile 0) and hold +8.6 ps at FF, with port skew 28.5 ps at FF and
+clock-pin slew 33.2 ps at TT; it failed electrical on 26 slew pins (nine
+inputs of tile 5's rho stage at 393 ps behind one driver), and its LVS and
+DRC read a GDS that had been streamed in the scratch folder: the merge
+there found no LEF for any standard cell ("Macro not found in LEF file",
+the LEF paths count from the DEF's folder), so that GDS was not used.
+
+The ECO ran in ``build/egid`` at NUM_CORES = 8 (commit eaa3304). Round 1
+sized 9 drivers up, buffered 3 nets after drivers that sizing could not
+reach, left setup alone (+8.5 ps) and put one hold buffer on the one path
+under 5 ps. Detailed routing stopped with DRT-1231 on the SE pins of two
+flops (``u_status/u_row_errors`` and a broadcast copy's ``applied[13]``),
+in rows the edits had not touched; the round ran again from the same
+database with those cells' 10 nets routed as well (51 in all) and reached
+0 violations. Round 2 buffered the last slow pin (tile 0's
+``west_out_tower[6]``, 174.7 ps against the view's 160 ps) and round 3 found
+the margins met.
+
+The sign-off command on the mended layout (``build/egid/eco``), run with
+``--record`` from a clean worktree of commit 34c8d9d over the same build
+folder, ends SIGNOFF PASS::
+
+    slack       setup/func/SS 12.0 ps, west_in_sat[19] to gen_tile[0].u_tile/west_in_sat[19]
+                hold/func/FF 8.3 ps; output setup 141.3 ps, output hold 109.2 ps at SS
+    electrical  0 pins over; worst slew gen_tile[4].u_tile/tower_out_data[0] 154.6 ps (view limit 160)
+    clocks      port skew 26.2 ps at SS (at most 47.15), clock-pin slew 33.2 ps at TT
+    ir          1.21% on VDD, 0.89% on VSS (at most 2.2)
+    drc, lvs    0 wires or cells differ from the database; 258 rules
+    levels      build/signoff/egid_tile/report.json says PASS
+    SIGNOFF PASS egid: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``lock`` is not applicable in the worktree, which has no locked limits
+beside it, and ``record`` because the run wrote ``runs/signoff.csv``.
+
+Own checks on the same layout and sign-off outputs (``make flat-timing``,
+``two-copy``):
+
+==================================== ============== ==============
+Figure                               top_route_10   top_route_13
+==================================== ============== ==============
+Sign-off setup at SS                 -52.2 ps       +12.0 ps
+Sign-off hold at FF                  +1.6 ps        +8.3 ps
+Slew pins over the limit             7              0
+Flat setup at SS, func               -52.2 ps       +0.4 ps
+Flat hold at FF, func                +8.0 ps        +8.3 ps
+Flat clk_core skew at SS             82.5 ps        88.8 ps
+Tile means from the copy's mean      14.3 ps        16.3 ps
+Two copies, setup SS / hold FF       +191.7/+161.0  +186.2/+131.9
+Tile view against flat, worst group  +82.3 ps       +14.9 ps (cfg)
+==================================== ============== ==============
+
+Flat setup at SS is +0.4 ps on ``west_in_sat[18]`` into tile 0's
+``u_brem/east_send_joined``, where sign-off, timing the tile by its view,
+reads +12.0 ps on the halo inputs. The per-group comparison finds the view
+2.9 ps optimistic on tile 0's ``west_in`` pins, so most of the 11.6 ps
+between the two lies elsewhere; its cause was not traced. The tile's view
+agrees with flat timing within 10 ps on every port group at FF, and at SS
+on all but the settings inputs (+14.9 ps) and the clock latency (+12.2 ps).

@@ -7,42 +7,39 @@ copy covers 20 eta by 60 phi crystals with twelve identical hardened tiles
 (`egid`: APB registers, crossing timing, track distribution, rho and the
 candidate output). Six copies abut in phi on the trigger die.
 
-The design is not signed off. The tile passes its sign-off on run
-tile_eco_3, and a clean rebuild of it misses setup by 2.2 ps. The copy is
-routed to GDS (run top_route_10) and its sign-off fails (see below). The
-figures here come from the flow of commit e0f25f0 for the copy and of
-commit 51ac049 with the ECO of d27d6e5 for tile_eco_3; the rebuilt tile is
-that of commit 8996f47. Commit 334330b then added one register on each half
-of the rho sum, for the worst path of top_route_10, and bbec3ed connects the
-halo input buffers to the supply and raises the tile ECO's setup margin;
-these passed the testbench but have not been through a layout yet.
+Both levels end SIGNOFF PASS in the sign-off command: the tile on run
+tile_eco_4 and the copy on run top_route_13 with its closing ECO. The copy's
+sign-off was recorded (`runs/signoff.csv`). These runs were built in a kept
+build folder, stage by stage, and not by one `make signoff` from a clean
+checkout, so the design is not signed off in the sense of the
+requirements yet (see below). The figures come from the flow of commit
+eaa3304 (top_route_13 from synthesis at b0a8dd3, its ECO at eaa3304) and,
+for the tile, from tile_route_2 (commit 51ac049) with the ECO of bbec3ed.
 
 <img src="runs/egid_tile_route.png" alt="routed tile" width="60" align="right">
 
-![routed copy, run top_route_10](runs/egid_route.png)
+![routed copy, run top_route_13](runs/egid_route.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 943 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +8.5 ps, hold +10.3 ps (clean rebuild: setup -2.2 ps, hold met) | tile_eco_3, tile_clean_a |
-| Tile cells | about 26,000 | 31,467 synthesized at TRACK_SLOTS = 6; 35,236 placed | tile_eco_3 |
-| Top's own cells | about 15,000 | 10,672 synthesized, 16,548 placed, besides the 12 tiles; 362,192 at both levels | top_route_10 |
-| Tile utilization | 62% | 62.2% routed (cells and taps over 7,882 um2) | tile_eco_3 |
-| Outline | about 4:1, at most 109,000 um2 | 645.12 by 168.96 um, 3.82:1, 108,999.5 um2 | top_route_10 |
-| Channels | at most 8 um | 4 um | top_route_10 |
-| SLVT share | at most 35% | 19.8% of the tile's cells, 17.1% of the top's own, 19.7% of the copy's | top_route_10 |
-| Tile clock | insertion and skew inside the tile's budget | latency 235 ps, skew 52 ps, port registers 28.7 ps from the mean at SS | tile_eco_3 |
-| Static IR drop, tile | 0.8% of the 3% | 0.27% | tile_eco_3 |
-| Tile power | none | 4.05 mW at the workload | tile_eco_3 |
+| Clock, tile | 943 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +2.97 ps, hold +10.2 ps | tile_eco_4 |
+| Tile cells | about 26,000 | 31,467 synthesized at TRACK_SLOTS = 6 | tile_eco_4 |
+| Top's own cells | about 15,000 | 11,775 synthesized, 17,541 placed, besides the 12 tiles; 363,295 at both levels | top_route_13 |
+| Outline | about 4:1, at most 109,000 um2 | 645.12 by 168.96 um, 3.82:1, 108,999.5 um2 | top_route_13 |
+| Channels | at most 8 um | 4 um | top_route_13 |
+| Tile clock | insertion and skew inside the tile's budget | port registers 28.4 ps from the mean at SS, clock-pin slew 32.8 ps at TT | tile_eco_4 |
+| Static IR drop, tile | 0.8% of the 3% | 0.27% | tile_eco_4 |
+| Tile power | none | 4.06 mW at the workload | tile_eco_4 |
 | Latency | at most 74 cycles | 66 cycles, every crossing of every run | bench, all twelve runs |
 | Crossing interval | 26 cycles | 26 cycles over 110 crossings | bench `workload` |
-| Mutants, tile and copy | 85% all, 70% control | 90% and 90% (tile); 86.7% and 95% (copy) | tile_eco_3, top_route_10 |
-| Coverage, tile and copy | 90% lines and branches | 100% and 99.4% (tile); 100% and 99.6% (copy) | tile_eco_3, top_route_10 |
-| Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 489.4 ps, 82.5 ps (every tile's mean within 14.1 ps of the copy's; pclk 54.9 ps), 36.1 ps, at SS | top_route_10 |
-| Clock, copy | 943 ps | sign-off: setup -52.2 ps at SS, hold +1.6 ps at FF; flat: setup -52.2 ps, hold +21.7 ps at SS | top_route_10 |
-| Copy power | none | 54.8 mW at the workload | top_route_10 |
-| Copy views against sign-off | 10 ps at every port | within 0.4 ps at SS, TT and FF, both modes | top_route_10 |
-| Two abutted copies | setup and hold | setup +191.7 ps at SS, hold +161.0 ps at FF | top_route_10 |
-| Static IR drop, top | 2.2% of the 3% | not measured on top_route_10 (232 supply pins off their nets); 1.06% VDD, 0.84% VSS on top_route_8 | top_route_8 |
+| Mutants, copy | 85% all, 70% control | 93.3% and 100% | top_route_13 |
+| Coverage, copy | 90% lines and branches | 100% and 99.6% | top_route_13 |
+| Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 480.9 ps, 88.8 ps (every tile's mean within 16.3 ps of the copy's; pclk 75.8 ps), 39.5 ps, at SS | top_route_13 |
+| Clock, copy | 943 ps | sign-off: setup +12.0 ps at SS, hold +8.3 ps at FF; flat: setup +0.4 ps at SS, hold +8.3 ps at FF | top_route_13 |
+| Copy clock tree | port skew 47.15 ps, clock-pin slew 60 ps | 28.6 ps, 33.2 ps | top_route_13 |
+| Copy power | none | 55.9 mW at the workload | top_route_13 |
+| Static IR drop, top | 2.2% of the 3% | 1.21% VDD, 0.89% VSS | top_route_13 |
+| Two abutted copies | setup and hold | setup +186.2 ps at SS, hold +131.9 ps at FF | top_route_13 |
 
 Each figure names its run in the run table in `runs/`.
 
@@ -51,61 +48,37 @@ Each figure names its run in the run table in `runs/`.
 The RTL of the tile is frozen (see the specification, section Floorplan):
 the tile is 49.76 by 159.03 um (7,913 um2). The copy's own RTL changed
 after the first full pass (see the design review, section Review of the
-first full pass): rho is gathered along the row and broadcast through a
-register beside every tile, and the core reset reaches the top's units
-through 17 registered copies. The copy's north strip took the four rows
-that the outline's limit leaves, and the copy is now 645.12 by 168.96 um.
+first full pass): rho is gathered along the row, the core reset reaches
+the top's units through 17 registered copies, and the registers that drive
+the crossing strobes, the track broadcast and the applied settings stand
+once beside each tile pair. The copy is 645.12 by 168.96 um.
 
-Closed: the specification, interface, integration notes and review table
-(`doc/`), the bit-exact reference model with its generated cases, the full
-RTL of both levels, the testbench (mutants and coverage above their bars
-at both levels), the constraints by mode, the tile from RTL to GDS (run
-tile_eco_3: its last sign-off run, after the copy's RTL changed, failed
-only on its pending row, under which nothing failed any more and which is
-removed), a buffer at every port of the copy (each
-halo input's in a row of its own in the edge gap), the clock figures of the
-copy at SS, and the hand-off scripts and checks.
+Closed on the kept build: the tile (tile_eco_4) and the copy (top_route_13
+with its ECO) each end SIGNOFF PASS; flat timing meets setup and hold at SS
+and FF in both modes; the clock figures, the two-copy run and the run
+record pass. The copy's closing ECO is now a stage of `make signoff`
+(`make top-eco`, in rounds: sizing first, a buffer only where sizing can't
+reach, hold buffers under the target, and only the touched nets routed
+again). On top_route_13 it sized 9 drivers, added 4 buffers and one hold
+buffer, and routed 52 nets again.
 
-The tile's flow is reproducible from a clean checkout: two clean builds
-gave the same routed and mended layout byte for byte, equal to the kept
-tile_route_2 (see `runs/tile_route.rst`, section tile_clean_a and
-tile_clean_b). Their closing ECO met its margins on the flow's own
-extraction, but the sign-off command read setup -2.2 ps on 3 endpoints; the
-ECO now keeps +8 ps of setup, which no build has run yet.
+Open:
 
-The copy's sign-off on top_route_10 (`build/signoff/egid`, not recorded)
-ends SIGNOFF FAIL:
-
-- Setup -52.2 ps at SS on 5 endpoints, four of them the rho unit's last
-  add: global placement put tile 5's chain link above tile 3 and the total
-  adder above tile 7. Two tries of moving the unit's groups over their tiles
-  after global placement (top_route_11) left the strip's middle too full to
-  legalize. The fifth is the cfg_load strobe into tile 11 (-39.0 ps).
-- Slew over 320 ps at SS on 7 pins of the APB unit (worst 348.4 ps).
-- The 116 halo input buffers were left off the supply nets (global_connect
-  skips dont_touch cells), which failed the grid check and stopped the IR
-  analysis; the flow now connects them first.
-- The tile's sign-off report was older than the copy's RTL files that the
-  tile's bench reads (levels), and the record's figures moved with the new
-  RTL (record): the tile's sign-off has been run again, and the copy's
-  needs a recorded run on the next layout.
-- Hold, the clock tree (clock-pin slew 38.2 ps at TT, port skew), DRC,
-  LVS, equivalence, crossings, gate-level simulation, mutants, coverage,
-  power and the SDC checks pass. The clocks check failed only on the pending
-  row that top_route_8 needed, which is removed.
-
-Own checks on top_route_10: flat timing misses setup by 52.2 ps on the same
-path (hold +8.0 ps at FF); the clock figures at SS and FF, the floorplan
-figures, the scan shift through all nine chains, the four-state run, the
-copy's views against its sign-off timing (within 0.4 ps at SS, TT and FF)
-and the two-copy run pass. The tile's views as the flow wrote them
-disagree with flat timing by up to 82.3 ps on top_route_10 (the derates
-were left out). The writer now times them with the derates and over input
-slew, and the views of tile_eco_3 written so
-agree within 10 ps on every port group but the settings inputs (+15.4 ps,
-24 fF of tile wire behind cfg_seed_thr) and the clock latency at SS
-(+12.1 ps). The top's ECO is not yet a targeted stage of make signoff.
-
+- No single `make signoff` from a clean checkout has been run on this
+  commit. The tile's flow was shown reproducible before (two clean builds
+  gave the same routed and mended layout), and the ECO of tile_eco_4 gave
+  the same margins again when it reran in the kept build, but the copy's
+  flow has not been repeated from a clean checkout.
+- The tile's views against flat timing (make flat-model-check): every port
+  group agrees within 10 ps at FF, and at SS all but the settings inputs
+  (+14.9 ps, tile 10's `cfg_seed_thr[0]`, 24 fF of tile wire behind the
+  pin) and the clock latency (+12.2 ps, tile 1's latest register). Row
+  `flat_timing` in `signoff/pending`.
+- Flat setup at SS is +0.4 ps on a halo input into tile 0 (the tile's
+  hold buffers on those inputs took 31 ps of its setup time); tiles 0 and
+  11 sit -0.6 and +13.5 ps from the copy's mean clock, against the 10 ps
+  that the design review asks (A8).
+- Release 1.0 is not made.
 ## Layout of the repository
 
 | Folder | Contents |
@@ -151,8 +124,8 @@ checks two at a time after the top's sign-off. A stage reruns when its sources' 
 | `make tile-eco` | the closing ECO on the routed tile in rounds (hold, setup, slew, scan_out buffers; touched nets routed again), in `build/egid_tile/eco`; fails when its margins (setup +8 ps, hold +5 ps on its own extraction) are short, while `tile-eco-layout` only builds it |
 | `make tile-views` | the mended tile's abstract LEF, GDS and Liberty at SS, TT and FF, one corner a session, when the mended layout is newer than them |
 | `make top-place` ... `top-final` | the top with the tile as a block, up to each stage |
-| `make top-eco` | the closing ECO on the routed top (trunk wires at the default rule), in `build/egid/eco` |
-| `make top-views` | the copy's hand-off views, from the routed layout, when it is newer than them |
+| `make top-eco` | the closing ECO on the routed top in rounds (slow nets sized, then buffered where sizing can't reach; setup by sizing; hold buffers; only touched nets routed again; a round that stops on a pin without access point runs again), in `build/egid/eco`; fails when its margins (setup +8 ps, hold +5 ps, no slew or capacitance pin) are short, while `top-eco-layout` only builds it. Sign-off, views and own checks take its layout |
+| `make top-views` | the copy's hand-off views, from the ECO's layout, when it is newer than them |
 | `make signoff-tile`, `signoff-top` | the sign-off command on one level |
 | `make flat-timing`, `floorplan-figures` | flat timing and clock figures of the copy; utilization, channels, outline and SLVT share |
 | `make scan-shift`, `four-state`, `two-copy` | shift through every chain; four-state power-up simulation; two abutted copies on the views |
