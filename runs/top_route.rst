@@ -858,3 +858,18 @@ reads +12.0 ps on the halo inputs. The per-group comparison finds the view
 between the two lies elsewhere; its cause was not traced. The tile's view
 agrees with flat timing within 10 ps on every port group at FF, and at SS
 on all but the settings inputs (+14.9 ps) and the clock latency (+12.2 ps).
+
+The other own checks on this layout (``make floorplan-figures scan-shift
+four-state model-agreement``) pass: tile utilization 62.3%, channels 4 um,
+outline 3.82:1, SLVT share 19.7% at both levels and together; the shift
+through all nine chains of the copy and all eight of the tile; the
+four-state run on RTL and on both routed netlists; and the copy's views of
+this layout against its sign-off timing within 0.4 ps at SS, TT and FF in
+both modes (worst ``east_out_tower[8]`` at SS).
+
+The tile's closing ECO ran once more in the kept build after this
+sign-off, because a change to ``hold_fix.tcl`` (one pass on request, which
+the tile does not use) sent make back to it. It gave the same rounds and
+margins, views of the same sizes, and the sign-off command on it passed
+with the same figures, but its GDS differs from the first in its bytes,
+and the copy's sign-off above read the first.

@@ -23,10 +23,12 @@ for the tile, from tile_route_2 (commit 51ac049) with the ECO of bbec3ed.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Clock, tile | 943 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +2.97 ps, hold +10.2 ps | tile_eco_4 |
-| Tile cells | about 26,000 | 31,467 synthesized at TRACK_SLOTS = 6 | tile_eco_4 |
+| Tile cells | about 26,000 | 31,467 synthesized at TRACK_SLOTS = 6; 35,412 placed | tile_eco_4 |
 | Top's own cells | about 15,000 | 11,775 synthesized, 17,541 placed, besides the 12 tiles; 363,295 at both levels | top_route_13 |
+| Tile utilization | 62% | 62.3% routed (cells and taps over 7,882 um2) | tile_eco_4 |
 | Outline | about 4:1, at most 109,000 um2 | 645.12 by 168.96 um, 3.82:1, 108,999.5 um2 | top_route_13 |
 | Channels | at most 8 um | 4 um | top_route_13 |
+| SLVT share | at most 35% | 19.7% of the tile's cells, of the top's own and of the copy's | top_route_13 |
 | Tile clock | insertion and skew inside the tile's budget | port registers 28.4 ps from the mean at SS, clock-pin slew 32.8 ps at TT | tile_eco_4 |
 | Static IR drop, tile | 0.8% of the 3% | 0.27% | tile_eco_4 |
 | Tile power | none | 4.06 mW at the workload | tile_eco_4 |
@@ -39,6 +41,7 @@ for the tile, from tile_route_2 (commit 51ac049) with the ECO of bbec3ed.
 | Copy clock tree | port skew 47.15 ps, clock-pin slew 60 ps | 28.6 ps, 33.2 ps | top_route_13 |
 | Copy power | none | 55.9 mW at the workload | top_route_13 |
 | Static IR drop, top | 2.2% of the 3% | 1.21% VDD, 0.89% VSS | top_route_13 |
+| Copy views against sign-off | 10 ps at every port | within 0.4 ps at SS, TT and FF, both modes | top_route_13 |
 | Two abutted copies | setup and hold | setup +186.2 ps at SS, hold +131.9 ps at FF | top_route_13 |
 
 Each figure names its run in the run table in `runs/`.
@@ -55,8 +58,10 @@ once beside each tile pair. The copy is 645.12 by 168.96 um.
 
 Closed on the kept build: the tile (tile_eco_4) and the copy (top_route_13
 with its ECO) each end SIGNOFF PASS; flat timing meets setup and hold at SS
-and FF in both modes; the clock figures, the two-copy run and the run
-record pass. The copy's closing ECO is now a stage of `make signoff`
+and FF in both modes; the clock figures, the floorplan figures, the scan
+shift through all nine chains of the copy and eight of the tile, the
+four-state run on RTL and netlists, the copy's views against its sign-off
+(within 0.4 ps), the two-copy run and the run record pass. The copy's closing ECO is now a stage of `make signoff`
 (`make top-eco`, in rounds: sizing first, a buffer only where sizing can't
 reach, hold buffers under the target, and only the touched nets routed
 again). On top_route_13 it sized 9 drivers, added 4 buffers and one hold
@@ -66,9 +71,12 @@ Open:
 
 - No single `make signoff` from a clean checkout has been run on this
   commit. The tile's flow was shown reproducible before (two clean builds
-  gave the same routed and mended layout), and the ECO of tile_eco_4 gave
-  the same margins again when it reran in the kept build, but the copy's
-  flow has not been repeated from a clean checkout.
+  gave the same routed and mended layout), and the ECO of tile_eco_4, run
+  again in the kept build, gave the same margins, the same views (byte
+  sizes) and the same sign-off figures (SIGNOFF PASS again), but the
+  copy's flow has not been repeated from a clean checkout. The copy's
+  sign-off ran before that second tile ECO, whose GDS differs in bytes
+  from the first.
 - The tile's views against flat timing (make flat-model-check): every port
   group agrees within 10 ps at FF, and at SS all but the settings inputs
   (+14.9 ps, tile 10's `cfg_seed_thr[0]`, 24 fF of tile wire behind the
