@@ -871,5 +871,9 @@ The tile's closing ECO ran once more in the kept build after this
 sign-off, because a change to ``hold_fix.tcl`` (one pass on request, which
 the tile does not use) sent make back to it. It gave the same rounds and
 margins, views of the same sizes, and the sign-off command on it passed
-with the same figures, but its GDS differs from the first in its bytes,
-and the copy's sign-off above read the first.
+with the same figures, but its GDS differs from the first in its bytes.
+The copy's GDS was then merged again with that tile GDS (the flow's
+``do-gds-merged`` in ``build/egid/eco``), and the sign-off command ran on it
+once more with ``--record`` from a worktree of commit 269f8de: SIGNOFF PASS
+with the same figures (setup +12.0 ps, hold +8.3 ps), and an unchanged
+``runs/signoff.csv``. That is the state of the kept build.

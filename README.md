@@ -74,9 +74,9 @@ Open:
   gave the same routed and mended layout), and the ECO of tile_eco_4, run
   again in the kept build, gave the same margins, the same views (byte
   sizes) and the same sign-off figures (SIGNOFF PASS again), but the
-  copy's flow has not been repeated from a clean checkout. The copy's
-  sign-off ran before that second tile ECO, whose GDS differs in bytes
-  from the first.
+  copy's flow has not been repeated from a clean checkout. The copy's GDS
+  was merged again with that tile and signed off again (SIGNOFF PASS, same
+  figures).
 - The tile's views against flat timing (make flat-model-check): every port
   group agrees within 10 ps at FF, and at SS all but the settings inputs
   (+14.9 ps, tile 10's `cfg_seed_thr[0]`, 24 fF of tile wire behind the
