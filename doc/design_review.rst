@@ -152,12 +152,12 @@ and the changes below already include their fixes.
      - The clean rebuild's tile came out of detailed routing different from tile_eco_3, and its closing ECO left hold at -7.1 ps at FF.
      - high
      - The closing ECO runs in rounds, one session each, timed on its own extraction at both corners, until setup is at least 0, hold at least +5 ps at the fast corner and no slew or capacitance miss remains, or a round gains nothing. ``make tile-eco`` fails when the margins are short.
-     - clean builds tile_clean_a and tile_clean_b: the same routed and mended layout byte for byte, margins met on the flow's extraction, sign-off setup -2.2 ps on 3 endpoints (hold passes); the ECO now keeps +8 ps of setup
+     - clean builds tile_clean_a and tile_clean_b: the same routed and mended layout byte for byte, margins met on the flow's extraction, sign-off setup -2.2 ps on 3 endpoints (hold passes); the ECO now keeps +8 ps of setup. Run release_1 (clean make signoff): four ECO rounds to the margins, sign-off setup +3.0 ps and hold +10.1 ps
    * - C5
      - Flat timing reads 22.7 ps more than the tile's Liberty view on rho into tile 0 (top_route_8).
      - medium
-     - ``write_timing_model`` leaves out the 5% derates (19.2 of the 22.6 ps) and takes every input at the BUFx4's slew. The views are now timed again with the derates, as tables over input slew, as the copy's are.
-     - flat timing's comparison of each tile port group: within 10 ps but the settings inputs (+15.4 ps, 24 fF of tile wire behind ``cfg_seed_thr``) and the clock latency at SS (+12.1 ps), on top_route_8
+     - ``write_timing_model`` leaves out the 5% derates (19.2 of the 22.6 ps) and takes every input at the BUFx4's slew. The views are now timed again with the derates, as tables over input slew, as the copy's are. Still open for two groups at SS. The settings inputs' buffers sit up to 24 fF of tile wire away from their pins, and flat, the copy's wire resistance ahead of that wire slows the edge at the buffer to 190.7 ps (tile 10, ``cfg_seed_thr[0]``), where the view's table sees the 84.6 ps at the pin. The views' clock tree latency comes from the flow's own extraction, which reads the tile's tree 15.8 ps longer at SS than the sign-off's extraction that flat timing uses. The fix needs the tile hardened again, with each settings input's buffer placed at its pin and the views written on the sign-off's parasitics.
+     - flat timing's comparison of each tile port group: within 10 ps but the settings inputs (+14.9 ps) and the clock latency at SS (+12.2 ps, the same at every tile), run top_route_13; sessions on its sign-off outputs traced the two causes. Run release_1: +14.3 and +12.1 ps
    * - C6
      - Flat ``clk_core`` skew 107.8 ps at SS (tile means from -20.5 to +17.9 ps around the copy's), ``pclk`` skew 124.7 ps, and six ``pclk`` registers over the clock slew limit behind a pad placed at its net's driver.
      - medium
@@ -171,8 +171,8 @@ and the changes below already include their fixes.
    * - C8
      - The top's closing ECO (top_eco_3) rerouted 1,103 nets in the north strip and lost 273 ps.
      - medium
-     - Open: the top's ECO is not yet a targeted stage of make signoff.
-     - none yet
+     - ``make top-eco`` works in rounds on the routed top: slow nets' drivers are sized, a buffer goes in only where sizing can't reach, setup is repaired by sizing, hold buffers go in only under the target, unchanged cells stay locked, and only the nets whose pins changed are routed again. A round that stops on a pin without access point (DRT-1231) runs again with those cells' nets routed again.
+     - trial on top_route_10: -52.2 to +8.3 ps in one round, 80 nets; run top_route_13: 9 drivers sized, 4 buffers and one hold buffer added, 52 nets routed again, sign-off setup +12.0 ps and hold +8.3 ps
    * - C9
      - Each tile chain changes clock-gate group 170 to 240 times, and about 2,800 hold buffers sit on shift paths.
      - low
@@ -216,8 +216,8 @@ and the changes below already include their fixes.
    * - A8
      - The copy-edge budget rests on one run's tile clock offsets. A tile that leads the copy's mean by 25 ps leaves 5 ps for the buffer.
      - medium
-     - Open: the clock figures do not yet hold tiles 0 and 11 to 10 ps.
-     - flat timing of the halo inputs
+     - Open: the clock figures do not yet hold tiles 0 and 11 to 10 ps (top_route_13: -0.6 and +13.5 ps; release_1: -0.1 and +12.4 ps). Flat setup of the halo inputs is +0.4 ps against +12.0 ps at sign-off on top_route_13, and -4.5 ps against +4.1 ps on release_1, which fails. Of each gap, 8.4 ps (7.3 ps on release_1) comes from the port budgets' reference register, which flat timing picks among the tiles' registers (in tile 7 on top_route_13, tile 9 on release_1) and sign-off among the top's own, and the rest from the tile's view.
+     - flat timing of the halo inputs; path sessions on top_route_13's sign-off outputs
    * - A9
      - Moving budget into the tile would cost setup inside the frozen tile, which signed off with +8.5 ps.
      - medium

@@ -9,14 +9,11 @@ covers 360 crystal columns of a 20-row band in eta. Neighboring copies
 exchange their halo across the shared edge in the same cycle, as the tiles
 inside a copy do.
 
-The figures in these notes come from run top_route_8 for the copy and run
-tile_eco_3 for the tile, and each names its run, unless a later run is
-named. Since top_route_8 the copy's north strip has four more rows (the
-outline grew from 167.88 to 168.96 um tall in run top_route_10), its rho
-unit and core reset are registered beside the tiles, and every halo input
-has a buffer at its pin. The tile is signed off. The copy is routed but not
-signed off (section What was not checked), and the figures will be updated
-from the final closed layout.
+The figures in these notes come from run release_1, the clean build of
+release 1.0 at commit 6aed676, unless another run is named. Both levels end
+SIGNOFF PASS in the sign-off command, but flat timing across both levels
+misses setup at SS by 4.5 ps, so the design is not signed off (section What
+was not checked).
 
 Placement and abutment
 ----------------------
@@ -81,8 +78,8 @@ Its smallest margins were:
 =============== ============== ============== ===========
 Direction       Setup, SS      Hold, FF       Run
 =============== ============== ============== ===========
-west to east    +260.3 ps      +184.2 ps      top_route_8
-east to west    +267.1 ps      +162.4 ps      top_route_8
+west to east    +203.4 ps      +156.9 ps      release_1
+east to west    +211.6 ps      +132.6 ps      release_1
 =============== ============== ============== ===========
 
 A wrap connection, with its repeaters and with any difference between the
@@ -101,8 +98,8 @@ abutted copies with equal insertion. The halo budget of 460 ps on each side
 of the abutment counts from each copy's own mean register clock arrival and
 has no term for a difference between two copies. A difference of d ps
 between two neighbors' pins takes d from the setup margin in one direction
-and from the hold margin in the other. On the views of top_route_8 the halo
-paths would therefore miss hold beyond 162.4 ps at FF, and that margin must
+and from the hold margin in the other. On the views of release_1 the halo
+paths would therefore miss hold beyond 132.6 ps at FF, and that margin must
 also cover the variation of the die tree between the two pins, which the
 two-copy run did not model.
 
@@ -114,10 +111,10 @@ should therefore be clocked near it.
 ================================== ========== ========== ========== ==========================
 Figure                             SS         TT         FF         Run
 ================================== ========== ========== ========== ==========================
-``clk_core``, mean register        460.5 ps   356.8 ps   298.3 ps   top_route_8, sign-off
-``pclk``, mean register            381.9 ps   279.6 ps   220.8 ps   top_route_8, sign-off
-``clk_core``, latest register      524.9 ps              339.9 ps   top_route_8, flat timing
-halo port register window          34.1 ps               26.0 ps    top_route_8, flat timing
+``clk_core``, mean register        452.9 ps   346.6 ps   286.5 ps   release_1, sign-off
+``pclk``, mean register            251.1 ps   183.2 ps   144.5 ps   release_1, sign-off
+``clk_core``, latest register      497.6 ps              322.5 ps   release_1, flat timing
+halo port register window          37.7 ps               28.1 ps    release_1, flat timing
 ================================== ========== ========== ========== ==========================
 
 ``pclk`` is asynchronous to ``clk_core``, and the die needs no phase or
@@ -184,9 +181,9 @@ north edge.
 ======================================== =================== =========================
 Figure                                   Value               Run
 ======================================== =================== =========================
-start to first candidate word            66 cycles (62.2 ns) top_route_8, every crossing of the twelve bench runs
-candidate words                          cycles 66 to 71     top_route_8, bench
-crossing interval, sustained             26 cycles (24.5 ns) top_route_8, bench ``workload``
+start to first candidate word            66 cycles (62.2 ns) release_1, every crossing of the twelve bench runs
+candidate words                          cycles 66 to 71     release_1, bench
+crossing interval, sustained             26 cycles (24.5 ns) release_1, bench ``workload``
 ======================================== =================== =========================
 
 The latency bound of the specification is 74 cycles, which leaves 8 cycles
@@ -211,11 +208,11 @@ Scan
 ----
 
 Each copy has nine chains. Chains 0 to 7 are on ``clk_core`` and pass
-through the twelve tiles (6,222 to 6,236 flops each), and chain 8 holds the
+through the twelve tiles (6,340 to 6,352 flops each), and chain 8 holds the
 272 ``pclk`` flops. ``scan_in`` lies over tile 0 and ``scan_out`` over tile
 11, both on the north edge. Shift runs with ``scan_en`` high and both
 clocks at 100 MHz, and ``scan_out`` stays low while ``scan_en`` is low. A
-shift through all nine chains passes on the routed netlists (top_route_8).
+shift through all nine chains passes on the routed netlists (release_1).
 
 Power and supply
 ----------------
@@ -252,12 +249,12 @@ The 3% static drop limit is shared between the tile (0.8%) and the copy
 ========= ================= ============== ============
 Level     Static drop       Limit          Run
 ========= ================= ============== ============
-tile      VDD 0.27%, VSS    0.8%           tile_eco_3
+tile      VDD 0.27%, VSS    0.8%           release_1
           0.26%
-copy      VDD 1.06%, VSS    2.2%           top_route_8
-          0.84%
-sum       VDD 1.33%, VSS    3%
-          1.10%
+copy      VDD 1.22%, VSS    2.2%           release_1
+          0.91%
+sum       VDD 1.49%, VSS    3%
+          1.17%
 ========= ================= ============== ============
 
 The drop in the die's bumps and package lies outside this budget.
@@ -271,19 +268,18 @@ tile's own run.
 ========================== ======================== ============
 Part                       Power                    Run
 ========================== ======================== ============
-one tile                   4.05 mW                  tile_eco_3
-twelve tiles               48.6 mW                  top_route_8
-top's own logic            5.2 mW (2.8 mW clock)    top_route_8
-copy                       53.8 mW                  top_route_8
-six copies on a die        about 323 mW             top_route_8
+one tile                   4.06 mW                  release_1
+twelve tiles               48.7 mW                  release_1
+top's own logic            7.4 mW (3.9 mW clock)    release_1
+copy                       56.1 mW                  release_1
+six copies on a die        about 336 mW             release_1
 ========================== ======================== ============
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff``. The present views
-come from the routed layouts of runs top_route_8 (copy) and tile_eco_3
-(tile).
+``make handoff`` writes the views into ``build/handoff``. Release 1.0 holds
+those of run release_1.
 
 ===================== =====================================================================
 View                  Contents
@@ -315,8 +311,7 @@ each input, and say so. The reset arcs carry no clock latency, so a parent
 that times ``rst_core_n`` and ``presetn`` as synchronous inputs must add
 the capture latency. ``make model-agreement`` compares every port of each
 view with the sign-off timing of the routed copy at SS, TT and FF (10 ps).
-The views of top_route_8 written this way agree within 0.4 ps; those of
-top_route_10 are the next to be checked. Each view limits the slew at its
+The views of release_1 agree within 0.4 ps at every timed port. Each view limits the slew at its
 input pins to 160 ps (``default_max_transition``), half of the kit's limit,
 and the die must buffer any net whose slew at a copy pin would exceed it.
 
@@ -325,20 +320,16 @@ What was not checked
 
 * No silicon exists. ASAP7 is a predictive PDK, and every figure here comes
   from the flow and the sign-off command.
-* The copy is not signed off. Its sign-off run on top_route_8 ends open
-  with setup -33.6 ps at SS on 7 endpoints (the rho broadcast into tile 0
-  is the worst), clock-pin slew of 72.1 ps at TT on 7 pins against 60 ps,
-  and 5 pins over the 320 ps slew limit at SS. Flat timing of both levels
-  misses setup by 56.3 ps at SS on the same rho path. The flat
-  ``clk_core`` skew is 107.8 ps at SS against 100 ps, and the ``pclk``
-  skew 124.7 ps at SS. The views carry these paths as they are.
-* The views are not reproduced bit for bit from a clean checkout. A clean
-  rebuild gave a tile whose detailed routing differed, with hold -7.1 ps at
-  FF, and a copy with setup -87.5 ps at SS. The hand-off is written from
-  top_route_8 and tile_eco_3. The copy's closing ECO is not applied.
-* DRC ran only with the flow's ASAP7 deck, on 221 of the copy's 1,105
-  windows. Its 137,075 markers in 17 rules that stock ASAP7 blocks also
-  break were not judged.
+* The design is not signed off. Both levels end SIGNOFF PASS, but flat
+  timing of both levels misses setup at SS by 4.5 ps on ``west_in_sat[18]``
+  into tile 0, where the sign-off command, which times the tiles by their
+  views, reads +4.1 ps. Inside the copy, the tile's views also disagree
+  with flat timing at SS by 14.3 ps on the settings inputs and 12.1 ps on
+  the clock latency, against 10 ps. The copy's own views agree with its
+  sign-off within 0.4 ps.
+* The sign-off DRC runs 258 rules of the kit's deck with no violation. Its
+  135,881 markers fall in the classes of error that stock ASAP7 blocks
+  also show.
 * LVS is as the sign-off command runs it. Because ASAP7 has no LVS deck,
   the metal and vias of the GDS were traced to the cells' pins and no
   device was extracted. Inside the tiles the tracing was done by the
@@ -346,10 +337,7 @@ What was not checked
 * The IR drop is static, from the assumed bumps taken as ideal sources.
   Dynamic drop was not analyzed.
 * Power is given at TT only, from zero-delay activity.
-* No recorded run has yet compared the copy's Liberty views with sign-off
-  timing port by port. On the rho path into tile 0, flat timing reads
-  22.7 ps more than the tile's Liberty view (top_route_8). The kit has one
-  set of RC rules, which serves every corner.
+* The kit has one set of RC rules, which serves every corner.
 * The two-copy run covers two copies on the views with one ideal clock
   source. A row of six, a phi wrap, the die's clock tree, the reset
   release across copies and the duplication of tracks at copy edges are

@@ -520,9 +520,9 @@ copy.
 ================== ============== ============ ========= ============
 Level              Estimate       Synthesized  Placed    Run
 ================== ============== ============ ========= ============
-tile               about 26,000   31,467       35,412    tile_eco_4
-top's own logic    about 15,000   11,775       17,541    top_route_13
-copy with 12 tiles about 327,000  389,379      442,485   top_route_13
+tile               about 26,000   31,467       35,411    release_1
+top's own logic    about 15,000   11,775       17,625    release_1
+copy with 12 tiles about 327,000  389,379      442,557   release_1
 ================== ============== ============ ========= ============
 
 Synthesized counts are the cells of the synthesized netlist, and placed
@@ -530,7 +530,7 @@ counts the standard cells of the routed layout without taps and fill. The
 copy's figures are twelve tiles plus the top's own logic (for example
 12 x 31,467 + 11,775 = 389,379), and the requirements round its estimate to
 about 330,000. The tile comes out 21% above its estimate at synthesis, and
-placement and the closing ECO add 3,945 cells to it, mostly the clock tree, the hold chains
+placement and the closing ECO add 3,944 cells to it, mostly the clock tree, the hold chains
 behind the halo, chain and scan inputs, and hold buffers. The top's own
 logic is 78% of its estimate. Nearly a quarter of its cells are flops
 (2,707), and the rho unit, which adds the tower sums beside every tile, is
@@ -542,7 +542,7 @@ the strips.
 
 The top's own cells by unit are counted from the flow's synthesis
 statistics of the top (``synth_stat.txt``) for the synthesis that runs
-top_route_12 and top_route_13 were built from. The synthesis keeps the
+top_route_12, top_route_13 and release_1 were built from. The synthesis keeps the
 hierarchy, so each unit is counted with its clock gates and synchronizers.
 
 =============== =============================================== ======= =======

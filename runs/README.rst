@@ -55,6 +55,8 @@ top_eco_4                 top     ECO         +8.3 (ext)   n/a       +9.4      n
 top_trial_12              top     detail rt   +35.4 (ext)  n/a       -6.1      0      0        n/a   n/a         broadcast registers; old tile views
 top_route_12              top     detail rt   -3.2 (ext)   n/a       -2.4      0      0        n/a   n/a         tiles 7 and 10 padded 21 ps late; left
 top_route_13              top     sign-off    +12.0        0         +8.3      0      0        n/a   17,541 own  tile pins padded past half a pad; ECO
+release_1 (tile)          tile    sign-off    +3.0         0         +10.1     0      0        62.3% 35,411      clean make signoff of 6aed676
+release_1 (copy)          top     sign-off    +4.1         0         +6.8      0      0        n/a   17,625 own  same run; flat setup -4.5 ps
 ========================= ======= =========== ============ ========= ========= ====== ======== ===== =========== ===============================
 
 Rows marked (ext) read the flow's own extraction of the routed layout, not

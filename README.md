@@ -7,42 +7,44 @@ copy covers 20 eta by 60 phi crystals with twelve identical hardened tiles
 (`egid`: APB registers, crossing timing, track distribution, rho and the
 candidate output). Six copies abut in phi on the trigger die.
 
-Both levels end SIGNOFF PASS in the sign-off command: the tile on run
-tile_eco_4 and the copy on run top_route_13 with its closing ECO. The copy's
-sign-off was recorded (`runs/signoff.csv`). These runs were built in a kept
-build folder, stage by stage, and not by one `make signoff` from a clean
-checkout, so the design is not signed off in the sense of the
-requirements yet (see below). The figures come from the flow of commit
-eaa3304 (top_route_13 from synthesis at b0a8dd3, its ECO at eaa3304) and,
-for the tile, from tile_route_2 (commit 51ac049) with the ECO of bbec3ed.
+Release 1.0 comes from one `make signoff` on a clean clone of commit
+6aed676 (run release_1, record in `runs/release.rst`). Both levels end
+SIGNOFF PASS in the sign-off command, also under its release bars, and
+every own check passes but flat timing at SS. Flat setup misses by 4.5 ps
+on a halo input into tile 0, and the tile's timing view disagrees with flat
+timing by more than 10 ps on the settings inputs and the clock latency.
+**The design is therefore not signed off.** What remains is listed below
+and in `signoff/pending`. Later commits change only records and documents,
+not the sources of the build.
 
 <img src="runs/egid_tile_route.png" alt="routed tile" width="60" align="right">
 
-![routed copy, run top_route_13](runs/egid_route.png)
+![routed copy, run release_1](runs/egid_route.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 943 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +2.97 ps, hold +10.2 ps | tile_eco_4 |
-| Tile cells | about 26,000 | 31,467 synthesized at TRACK_SLOTS = 6; 35,412 placed | tile_eco_4 |
-| Top's own cells | about 15,000 | 11,775 synthesized, 17,541 placed, besides the 12 tiles; 363,295 at both levels | top_route_13 |
-| Tile utilization | 62% | 62.3% routed (cells and taps over 7,882 um2) | tile_eco_4 |
-| Outline | about 4:1, at most 109,000 um2 | 645.12 by 168.96 um, 3.82:1, 108,999.5 um2 | top_route_13 |
-| Channels | at most 8 um | 4 um | top_route_13 |
-| SLVT share | at most 35% | 19.7% of the tile's cells, of the top's own and of the copy's | top_route_13 |
-| Tile clock | insertion and skew inside the tile's budget | port registers 28.4 ps from the mean at SS, clock-pin slew 32.8 ps at TT | tile_eco_4 |
-| Static IR drop, tile | 0.8% of the 3% | 0.27% | tile_eco_4 |
-| Tile power | none | 4.06 mW at the workload | tile_eco_4 |
+| Clock, tile | 943 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +3.0 ps, hold +10.1 ps | release_1 |
+| Tile cells | about 26,000 | 31,467 synthesized at TRACK_SLOTS = 6; 35,411 placed | release_1 |
+| Top's own cells | about 15,000 | 11,775 synthesized, 17,625 placed, besides the 12 tiles; 363,295 at both levels | release_1 |
+| Tile utilization | 62% | 62.3% routed (cells and taps over 7,882 um2) | release_1 |
+| Outline | about 4:1, at most 109,000 um2 | 645.12 by 168.96 um, 3.82:1, 108,999.5 um2 | release_1 |
+| Channels | at most 8 um | 4 um | release_1 |
+| SLVT share | at most 35% | 19.7% of the tile's cells, of the top's own and of the copy's | release_1 |
+| Tile clock | insertion and skew inside the tile's budget | port registers 28.1 ps from the mean at SS, clock-pin slew 32.2 ps at TT | release_1 |
+| Static IR drop, tile | 0.8% of the 3% | 0.27% | release_1 |
+| Tile power | none | 4.06 mW at the workload | release_1 |
 | Latency | at most 74 cycles | 66 cycles, every crossing of every run | bench, all twelve runs |
 | Crossing interval | 26 cycles | 26 cycles over 110 crossings | bench `workload` |
-| Mutants, copy | 85% all, 70% control | 93.3% and 100% | top_route_13 |
-| Coverage, copy | 90% lines and branches | 100% and 99.6% | top_route_13 |
-| Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 480.9 ps, 88.8 ps (every tile's mean within 16.3 ps of the copy's; pclk 75.8 ps), 39.5 ps, at SS | top_route_13 |
-| Clock, copy | 943 ps | sign-off: setup +12.0 ps at SS, hold +8.3 ps at FF; flat: setup +0.4 ps at SS, hold +8.3 ps at FF | top_route_13 |
-| Copy clock tree | port skew 47.15 ps, clock-pin slew 60 ps | 28.6 ps, 33.2 ps | top_route_13 |
-| Copy power | none | 55.9 mW at the workload | top_route_13 |
-| Static IR drop, top | 2.2% of the 3% | 1.21% VDD, 0.89% VSS | top_route_13 |
-| Copy views against sign-off | 10 ps at every port | within 0.4 ps at SS, TT and FF, both modes | top_route_13 |
-| Two abutted copies | setup and hold | setup +186.2 ps at SS, hold +131.9 ps at FF | top_route_13 |
+| Mutants, copy | 85% all, 70% control | 93.3% and 100% | release_1 |
+| Coverage, copy | 90% lines and branches | 100% and 99.6% | release_1 |
+| Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 497.6 ps, 83.3 ps (every tile's mean within 18.5 ps of the copy's; pclk 53.9 ps), 37.7 ps, at SS | release_1 |
+| Clock, copy | 943 ps | sign-off: setup +4.1 ps at SS, hold +6.8 ps at FF; flat: **setup -4.5 ps at SS**, hold +6.8 ps at FF | release_1 |
+| Copy clock tree | port skew 47.15 ps, clock-pin slew 60 ps | 39.3 ps, 46.6 ps | release_1 |
+| Copy power | none | 56.1 mW at the workload | release_1 |
+| Static IR drop, top | 2.2% of the 3% | 1.22% VDD, 0.91% VSS | release_1 |
+| Tile view against flat timing | 10 ps at every tile pin | within 10 ps at FF; at SS **+14.3 ps** on the settings inputs and **+12.1 ps** on the clock latency | release_1 |
+| Copy views against sign-off | 10 ps at every port | within 0.4 ps at SS, TT and FF, both modes | release_1 |
+| Two abutted copies | setup and hold | setup +203.4 ps at SS, hold +132.6 ps at FF | release_1 |
 
 Each figure names its run in the run table in `runs/`.
 
@@ -56,37 +58,57 @@ the top's units through 17 registered copies, and the registers that drive
 the crossing strobes, the track broadcast and the applied settings stand
 once beside each tile pair. The copy is 645.12 by 168.96 um.
 
-Closed on the kept build: the tile (tile_eco_4) and the copy (top_route_13
-with its ECO) each end SIGNOFF PASS; flat timing meets setup and hold at SS
-and FF in both modes; the clock figures, the floorplan figures, the scan
-shift through all nine chains of the copy and eight of the tile, the
-four-state run on RTL and netlists, the copy's views against its sign-off
-(within 0.4 ps), the two-copy run and the run record pass. The copy's closing ECO is now a stage of `make signoff`
-(`make top-eco`, in rounds: sizing first, a buffer only where sizing can't
-reach, hold buffers under the target, and only the touched nets routed
-again). On top_route_13 it sized 9 drivers, added 4 buffers and one hold
-buffer, and routed 52 nets again.
+Closed on release_1: the tile and the copy each end SIGNOFF PASS, in
+`make signoff` and under `signoff run --release`; flat hold at FF and flat
+setup in shift; the clock figures, the floorplan figures, the scan shift
+through all nine chains of the copy and eight of the tile, the four-state
+run on RTL and netlists, the copy's views against its sign-off (within
+0.4 ps), the two-copy run and the hand-off checks pass. Both levels'
+closing ECOs are stages of `make signoff` that work in rounds and fail when
+their margins are short.
 
 Open:
 
-- No single `make signoff` from a clean checkout has been run on this
-  commit. The tile's flow was shown reproducible before (two clean builds
-  gave the same routed and mended layout), and the ECO of tile_eco_4, run
-  again in the kept build, gave the same margins, the same views (byte
-  sizes) and the same sign-off figures (SIGNOFF PASS again), but the
-  copy's flow has not been repeated from a clean checkout. The copy's GDS
-  was merged again with that tile and signed off again (SIGNOFF PASS, same
-  figures).
-- The tile's views against flat timing (make flat-model-check): every port
-  group agrees within 10 ps at FF, and at SS all but the settings inputs
-  (+14.9 ps, tile 10's `cfg_seed_thr[0]`, 24 fF of tile wire behind the
-  pin) and the clock latency (+12.2 ps, tile 1's latest register). Row
-  `flat_timing` in `signoff/pending`.
-- Flat setup at SS is +0.4 ps on a halo input into tile 0 (the tile's
-  hold buffers on those inputs took 31 ps of its setup time); tiles 0 and
-  11 sit -0.6 and +13.5 ps from the copy's mean clock, against the 10 ps
-  that the design review asks (A8).
-- Release 1.0 is not made.
+- Flat setup at SS is -4.5 ps on `west_in_sat[18]` into tile 0, where
+  sign-off reads +4.1 ps. Flat timing counts the port budgets from a tile
+  register that is 7.3 ps later than the top's own reference, which
+  sign-off uses. The kept build of run top_route_13 (same RTL, flow of an
+  earlier commit) had +0.4 ps there. The copy-edge budget has no margin
+  left for the tile's hold delay behind the halo pins (design review, A8).
+- The tile's views against flat timing at SS: the settings inputs
+  (+14.3 ps) and the clock latency (+12.1 ps at every tile). The settings
+  inputs' buffers sit up to 24 fF of tile wire from their pins, and the
+  views are written on the flow's extraction, which reads the tile's tree
+  15.8 ps longer than the sign-off's. Both need the tile hardened again
+  (design review, C5).
+- Tiles 0 and 11 sit -0.1 and +12.4 ps from the copy's mean clock, against
+  the 10 ps that the design review asks (A8).
+- Scan chains are not ordered by clock-gate group (C9), left for area
+  recovery.
+
+## Release 1.0
+
+Release 1.0 is the content of `build/handoff` after `make signoff` and
+`make handoff` on a clean checkout of commit 6aed676. `make handoff` takes
+only files that the sign-off judged, and writes a manifest
+(`README.txt`) with each file's sha256.
+
+| File | Contents |
+|---|---|
+| `egid.gds` | the copy with its twelve tiles merged |
+| `egid.lef`, `egid_tile.lef` | abstracts of the copy and of the tile |
+| `egid_ss.lib`, `egid_tt.lib`, `egid_ff.lib` | timing views of the copy, both modes, clock latency on `clk_core` and `pclk` |
+| `egid_tile_ss.lib`, `egid_tile_tt.lib`, `egid_tile_ff.lib` | timing views of the tile |
+| `egid.v`, `egid_tile.v` | final netlists |
+| `egid_*.spef`, `egid_tile_*.spef` | parasitics of both levels at SS, TT and FF |
+| `egid_func_*.sdc`, `egid_shift_*.sdc` | constraints of each mode at each corner, budgets resolved |
+
+To rebuild it, run `make signoff` and then `make handoff` on a clean
+checkout of that commit (about four hours on 8 cores), and check it with
+`make handoff-sdc-check` and `make edge-pins`. The chip integration notes
+are in `doc/integration.rst`, and the edge pin table in
+`doc/edge_pins.rst`.
+
 ## Layout of the repository
 
 | Folder | Contents |
