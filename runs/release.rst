@@ -75,7 +75,7 @@ commit's checkout, which has them, passed ``lock`` under ``--release`` on
 the kept build of top_route_13. Both release runs also passed ``record``
 against ``runs/signoff.csv`` of top_route_13 and tile_eco_4 (every figure
 within 2%). The record was then written again from this build with
-``--record``.
+``--record`` (SIGNOFF PASS at both levels, same figures).
 
 Own checks
 ~~~~~~~~~~
@@ -128,6 +128,39 @@ project's (six SDC files, two modes at three corners), and
 1 ps. ``make edge-pins`` wrote ``doc/edge_pins.rst`` from this build's LEF
 (232 edge pins, every offset equal to its partner's), and
 ``make edge-pins-fail`` showed it fail on a pin moved one track.
+
+The hand-off's manifest (``build/handoff/README.txt``) names commit 6aed676
+and gives both verdicts as PASS. Its file list holds each file's sha256,
+size in bytes and name::
+
+    4d0e802cb3f7f2fcf6ff1b2ab9a45536c6eb5aea604683d5a8a04bb5e5708396      81080708  egid.gds
+    9cb7526fc7d5f7de0b25507b00fe3b0231416e00848202fec91532a4890c7b12        168022  egid.lef
+    edb5e610b0dfbb40b70c78b2ecfc6153da5d000ea761886eb3e9d3e9324708b8       3223575  egid.v
+    2c714c01726c5863f77bbbe35bba6df203ddb764d703d8eee00369a5d1e889ea       2325564  egid_ff.lib
+    5d9ddf7cbf612958719e1ef1cec72141985e5d1a26774e1d3bdb705362eeb1cf      30616471  egid_ff.spef
+    4a4e31e4b3a802986aed484e625f0da6cf93bf033e84f1d6bb470089a71e8cff         50650  egid_func_ff.sdc
+    d7e2eb2f3d53cc320e1b2a533c827eb18d6e8a43061e3761e170f88438d1330d         50651  egid_func_ss.sdc
+    87512b42dcf7472c8804bf925566164dfb925459da6e53ed3d98dfe88baf5028         50649  egid_func_tt.sdc
+    4ff535991490ad294e665c5af2d5718b0e6fd0cdd8e6a23dcfdd2216b0f490b2         50734  egid_shift_ff.sdc
+    9987119cc06f245419af8416c19d08cfc5e6d96d9d2d2e19415427ab0c63887e         50735  egid_shift_ss.sdc
+    c999c706d06d7520fa61c4e19ec2ffef8428d3e997996b04399ca188c6fd1c6d         50733  egid_shift_tt.sdc
+    00f1f9642d61e05c1fcf048621b86cd6b4710a499c0a037b7957f0a8fbd78c2e       2330530  egid_ss.lib
+    5d9ddf7cbf612958719e1ef1cec72141985e5d1a26774e1d3bdb705362eeb1cf      30616471  egid_ss.spef
+    2c3115b664efd4aa58d0f90e3e8a2c3acf611a46d120c077e09c2f4ca624a9a8        133039  egid_tile.lef
+    7a999777ac488b736b6b5406104af03cc9d17f0483f2e78d3bdc5074388fbab4       5910414  egid_tile.v
+    3e1d2ef46f8830d27194f839cee576f5c82e5f5433928784ead6a17f9819933f        774671  egid_tile_ff.lib
+    48d2b493f64bdb302e3a904564fb8be9d709e0972477f7d2540070a29eb97fff      55804707  egid_tile_ff.spef
+    8d2089ae4ba9dd432008bbf46bfeaa95cffb7127eabb5cb4ceaa326ca935a150        781936  egid_tile_ss.lib
+    48d2b493f64bdb302e3a904564fb8be9d709e0972477f7d2540070a29eb97fff      55804707  egid_tile_ss.spef
+    e6e5c81e95e30a9a708f0a2b789b1169b7634986622378b11c9a65cd8be6486c        777576  egid_tile_tt.lib
+    48d2b493f64bdb302e3a904564fb8be9d709e0972477f7d2540070a29eb97fff      55804707  egid_tile_tt.spef
+    21cbb1c3ba1ce716c1b6a9a41c5fc580b791a2264e3da839f7ef2a4075bfe2f6       2327311  egid_tt.lib
+    5d9ddf7cbf612958719e1ef1cec72141985e5d1a26774e1d3bdb705362eeb1cf      30616471  egid_tt.spef
+
+``make handoff`` first ran while ``make images`` had rewritten the clone's
+layout pictures, so that its manifest named the commit as modified. It was
+run again once they were restored, and wrote the same SDC files byte for
+byte.
 
 Not run or not met
 ~~~~~~~~~~~~~~~~~~
