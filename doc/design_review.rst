@@ -147,7 +147,7 @@ and the changes below already include their fixes.
      - The 116 halo inputs of the copy reach the end tiles' pins without a buffer, and the electrical check wants one at every port. No row lies beside these pins.
      - high
      - A short row at each halo input pin's height in the 2 um edge gaps, with a tap at both ends, holds that port's buffer (BUFx2, SLVT). The copy edge then leaves about 15 ps for the buffer within the 30 ps of the specification's copy-edge budget (flat slack of the halo inputs before the change: +13.8 ps west, +21.9 ps east at SS).
-     - run top_route_10: every port has its buffer; flat setup of the halo inputs +7.1 ps (west) and +1.4 ps (east) at SS, hold +55.7 ps at FF
+     - run top_route_10: every port has its buffer; flat setup of the halo inputs +7.1 ps (west) and +1.4 ps (east) at SS, hold +55.7 ps at FF; run top_route_13: +0.4 ps; run release_1: -4.5 ps at SS (west_in_sat[18] into tile 0), which fails, see A8
    * - C4
      - The clean rebuild's tile came out of detailed routing different from tile_eco_3, and its closing ECO left hold at -7.1 ps at FF.
      - high

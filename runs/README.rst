@@ -65,3 +65,5 @@ taps over the core. The top_cts_2 to top_grt_4 rows are trials on the
 previous session's tile views, in a scratch folder (record in
 top_route.rst). runs/signoff.csv holds the main figures of each level's
 recorded sign-off run, written by the sign-off command's --record.
+The two release_1 rows are the clean build of release 1.0, recorded in
+release.rst, from which runs/signoff.csv was last written.
