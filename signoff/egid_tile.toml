@@ -18,9 +18,14 @@ sdc = ["flow/egid_tile/func.sdc"]
 name = "shift"
 sdc = ["flow/egid_tile/shift.sdc"]
 
-# west and east halo, candidate chain and scan chains in
+# west and east halo and scan chains in, which are the copy's ports at tiles 0 and 11
 [[timing.port]]
-name = ["west_in_*", "east_in_*", "chain_in_*", "scan_in"]
+name = ["west_in_*", "east_in_*", "scan_in"]
+input_ns = [-0.060, 0.515]
+
+# candidate chain in, from the neighbor tile only
+[[timing.port]]
+name = ["chain_in_*"]
 input_ns = [-0.060, 0.490]
 
 # west and east halo, candidate chain and scan chains out

@@ -64,6 +64,8 @@ export SLEW_MARGIN = 20
 
 # Scan chains are stitched by location once the cells have their places.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# Each input's port buffer then goes to its pin, so that the views' arcs start there.
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pin_buffers.tcl
 
 # clock tree
 # The constraints are read again after the tree, and timing is repaired there.

@@ -38,7 +38,17 @@ set outside [at_mean_arrival clk_core]
 # after its mean clock (output -min -15), so an input may change 60 ps before
 # ours. The hold delay then sits in this tile ahead of its first flop, and the
 # 4 um channel needs no buffer.
-set_input_delay {*}$outside -max 490 [get_ports {west_in_* east_in_* chain_in_*}]
+# The halo and scan inputs of tiles 0 and 11 are also the copy's ports, whose budget of
+# 460 ps counts from the copy's mean clock. Between that port and this pin lie the
+# copy's port buffer and wire (21 ps at SS) and the 5% derates on the copy's longer
+# tree: an input delay counts from its reference register's late arrival and a capture
+# from the early one, and over the copy's 455 ps of insertion that takes 20 ps more
+# than over a tile's own 250 ps, with up to 8 ps more where the reference register lies
+# off the mean (flat timing of run release_1: -4.5 ps on west_in_sat[18] into tile 0,
+# with this budget at 490 ps). These inputs therefore take 515 ps. The chain inputs
+# are never copy ports and keep 490 ps.
+set_input_delay {*}$outside -max 515 [get_ports {west_in_* east_in_*}]
+set_input_delay {*}$outside -max 490 [get_ports chain_in_*]
 set_input_delay {*}$outside -min -60 [get_ports {west_in_* east_in_* chain_in_*}]
 set_output_delay {*}$outside -max 765 [get_ports {west_out_* east_out_* chain_out_*}]
 set_output_delay {*}$outside -min -15 [get_ports {west_out_* east_out_* chain_out_*}]
@@ -46,7 +56,7 @@ set_output_delay {*}$outside -min -15 [get_ports {west_out_* east_out_* chain_ou
 # Scan chains
 # The chains run tile to tile like the halo, so their ports take the halo
 # budgets, as in functional mode.
-set_input_delay {*}$outside -max 490 [get_ports scan_in]
+set_input_delay {*}$outside -max 515 [get_ports scan_in]
 set_input_delay {*}$outside -min -60 [get_ports scan_in]
 set_output_delay {*}$outside -max 765 [get_ports scan_out]
 set_output_delay {*}$outside -min -15 [get_ports scan_out]
