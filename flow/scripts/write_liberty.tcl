@@ -377,16 +377,37 @@ if { $signoff } {
   }
 
   # Nominal clock latency
-  # write_timing_model left the tiles' own latency out of the falling edge's minimum.
-  with_output_to_variable report { report_clock_latency -include_internal_latency -digits 5 }
+  # The view gives the earliest and the latest register clock arrival, each taken
+  # midway between the register's early and late path, as the copy's clock figures and
+  # port budgets count arrivals. report_clock_latency gave the earliest early path and
+  # the latest late path instead: without derates these still differ by about 15 ps at
+  # one register, since OpenSTA carries the slews of the two paths apart, and the view's
+  # tree read -5.6 and +12.1 ps against flat timing's midway arrivals (run release_1).
+  # The arcs are timed from the clock pin and do not use these values; the parent's
+  # tree balancing and its clock figures do. (write_timing_model also left the tiles'
+  # own latency out of the falling edge's minimum.)
+  sta::worst_slack_cmd max
   set latencies {}
-  foreach line [split $report "\n"] {
-    if { [regexp {^Clock (\S+)$} $line -> name] } {
-      set clock [get_full_name [lindex [get_property [get_clocks $name] sources] 0]]
-    } elseif { [regexp {^(rise|fall) -> (rise|fall)$} $line -> edge] } {
-    } elseif { [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late] } {
-      dict set latencies [list $clock min_clock_tree_path $edge] [expr { $early - [driver $clock $edge min nominal] }]
-      dict set latencies [list $clock max_clock_tree_path $edge] [expr { $late - [driver $clock $edge max nominal] }]
+  foreach clock [all_clocks] {
+    set source [get_full_name [lindex [get_property $clock sources] 0]]
+    foreach edge {rise fall} {
+      # Arrivals count from the clock's edge, and the SDC driver's delay into the pin
+      # comes off, as in the other arcs.
+      set driven [expr { [sta::time_sta_ui [$clock time $edge]]
+                         + ([driver $source $edge min nominal] + [driver $source $edge max nominal]) / 2.0 }]
+      set times {}
+      foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+        set late [get_property $pin arrival_max_$edge]
+        set early [get_property $pin arrival_min_$edge]
+        if { ![string match *INF* $late$early] } {
+          lappend times [expr { ($late + $early) / 2.0 - $driven }]
+        }
+      }
+      if { [llength $times] == 0 } {
+        utl::error FLW 976 "No register of [get_name $clock] has a $edge arrival in $view."
+      }
+      dict set latencies [list $source min_clock_tree_path $edge] [tcl::mathfunc::min {*}$times]
+      dict set latencies [list $source max_clock_tree_path $edge] [tcl::mathfunc::max {*}$times]
     }
   }
 
@@ -462,7 +483,7 @@ if { $signoff } {
         if { [dict exists $tables $table] } {
           set key [list $pin $type $edge]
           if { ![dict exists $latencies $key] } {
-            utl::error FLW 967 "report_clock_latency gave no $type $edge of $pin for $view."
+            utl::error FLW 977 "No $type $edge latency of $pin for $view."
           }
           set index [expr { [dict get $tables $table values] - $start }]
           lset body $index [values [lindex $body $index] [list [dict get $latencies $key]]]
