@@ -90,6 +90,14 @@ if { $setup < $setup_target } {
 # A hold path whose setup slack can't take the whole margin gets what reaches the
 # target (run tile_eco_2: 12 ps short on one halo path with 83 ps of setup slack).
 set ::env(HOLD_FIX_MIN_SLACK) $hold_target
+# A path where the small hold buffers fit nowhere may take one HB2xp67 (about 19 ps at
+# FF, 40 at SS, against 13 and 32 ps for each BUFx2). The tile's halo path into
+# u_brem/join_east[1] had 72.4 ps of setup room at its flop, where two BUFx2 needed
+# 82 ps by the fix's estimate, and the ECO left it at -10.5 ps of hold in every round
+# (clean build of commit 3457b2e). One HB2xp67 needs 64 ps there.
+unset_dont_use [get_lib_cells */HB2xp67_ASAP7_75t_R]
+set ::env(HOLD_FIX_WIDE_CELL) HB2xp67_ASAP7_75t_R
+set ::env(HOLD_FIX_WIDE_STEP) 18
 source $::env(FLOW_SCRIPTS)/hold_fix.tcl
 
 # A scan_out port that shares its net with other loads gets a buffer of its own.

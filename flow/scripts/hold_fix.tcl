@@ -61,40 +61,55 @@ for { set round 0 } { $round < $rounds } { incr round } {
 
   set plans {}
   set chosen {}
+  # HOLD_FIX_WIDE_CELL and HOLD_FIX_WIDE_STEP (the closing ECO) name a cell with a
+  # larger step, tried on a path where the first cell fits nowhere: one such cell
+  # needs less setup room than the several small ones that reach the same hold slack.
+  set cells [list $cell $fast_delay]
+  if { [info exists ::env(HOLD_FIX_WIDE_CELL)] } {
+    lappend cells $::env(HOLD_FIX_WIDE_CELL) $::env(HOLD_FIX_WIDE_STEP)
+  }
   foreach candidate $candidates {
     lassign $candidate slack pins
-    set count [expr { int(ceil(($margin - $slack) / $fast_delay)) }]
-    # With HOLD_FIX_MIN_SLACK set (the closing ECO), a path whose setup slack leaves no
-    # room for the whole margin takes the fewest buffers that reach that slack.
-    set fewest $count
-    if { [info exists ::env(HOLD_FIX_MIN_SLACK)] } {
-      set fewest [expr { max(1, int(ceil(($::env(HOLD_FIX_MIN_SLACK) - $slack) / $fast_delay))) }]
-    }
-    foreach name $pins {
-      set pin [get_pins -quiet $name]
-      if { $pin == {} || [get_property $pin direction] != "input" } {
-        continue
+    set planned 0
+    foreach {try_cell step} $cells {
+      set count [expr { int(ceil(($margin - $slack) / $step)) }]
+      # With HOLD_FIX_MIN_SLACK set (the closing ECO), a path whose setup slack leaves no
+      # room for the whole margin takes the fewest buffers that reach that slack.
+      set fewest $count
+      if { [info exists ::env(HOLD_FIX_MIN_SLACK)] } {
+        set fewest [expr { max(1, int(ceil(($::env(HOLD_FIX_MIN_SLACK) - $slack) / $step))) }]
       }
-      if { [dict exists $chosen $name] } {
-        break
-      }
-      set setup [get_property $pin slack_max]
-      if { $setup == "INF" } {
-        continue
-      }
-      set fit 0
-      for { set try $count } { $try >= $fewest } { incr try -1 } {
-        if { $setup >= $try * $fast_delay * $slow_ratio + $::env(SETUP_SLACK_MARGIN) } {
-          set fit $try
+      foreach name $pins {
+        set pin [get_pins -quiet $name]
+        if { $pin == {} || [get_property $pin direction] != "input" } {
+          continue
+        }
+        if { [dict exists $chosen $name] } {
+          set planned 1
           break
         }
+        set setup [get_property $pin slack_max]
+        if { $setup == "INF" } {
+          continue
+        }
+        set fit 0
+        for { set try $count } { $try >= $fewest } { incr try -1 } {
+          if { $setup >= $try * $step * $slow_ratio + $::env(SETUP_SLACK_MARGIN) } {
+            set fit $try
+            break
+          }
+        }
+        if { $fit == 0 } {
+          continue
+        }
+        dict set chosen $name 1
+        lappend plans [list $name [get_full_name [get_nets -of_objects $pin]] $fit $try_cell]
+        set planned 1
+        break
       }
-      if { $fit == 0 } {
-        continue
+      if { $planned } {
+        break
       }
-      dict set chosen $name 1
-      lappend plans [list $name [get_full_name [get_nets -of_objects $pin]] $fit]
-      break
     }
   }
   if { $plans == {} } {
@@ -102,10 +117,10 @@ for { set round 0 } { $round < $rounds } { incr round } {
   }
 
   foreach plan $plans {
-    lassign $plan pin net count
+    lassign $plan pin net count plan_cell
     for { set i 0 } { $i < $count } { incr i } {
       set buffer "hold_fix_${inserted}"
-      insert_buffer -net $net -load_pins [list $pin] -buffer_cell $cell \
+      insert_buffer -net $net -load_pins [list $pin] -buffer_cell $plan_cell \
         -buffer_name $buffer -net_name ${buffer}_net
       set net ${buffer}_net
       incr inserted
