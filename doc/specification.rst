@@ -407,7 +407,7 @@ Group       Bits   Contents
 ``sat`` carries the cluster nearest the edge of each row (the only one that
 can be a neighbor across it). The receiving tile registers the summary at
 its port before it decides which clusters are primaries, because the summary
-arrives late in its cycle and a 14-bit compare does not fit behind the 490 ps
+arrives late in its cycle and a 14-bit compare does not fit behind the halo
 input budget. The primary flag therefore follows two cycles after the
 summary, and the joined flag (this satellite joins your cluster) one cycle
 after that. ``west_out_X`` faces ``east_in_X`` of the western neighbor, for
@@ -423,9 +423,11 @@ External delays count from the mean clock arrival at the registers. With
 ========================= ===================== ==========================
 Port                      Copy (locked)          Tile
 ========================= ===================== ==========================
-west and east halo in     460 ps                 490 ps input delay (425 inside)
+west and east halo in     460 ps                 515 ps input delay (400 inside)
 west and east halo out    460 ps                 765 ps output delay (150 inside)
-chain in and out          not a copy port        as halo
+chain in                  not a copy port        490 ps input delay (425 inside)
+chain out                 not a copy port        as halo
+scan in and out           4 ns in shift          as halo (in func; the copy gives its core chains 460 ps there)
 feed ``xtal_*``           515 ps                 from the top's south register: 300 ps input delay
 tracks ``trk_*``          470 ps                 from the pair's broadcast register: 300 ps input delay
 settings, rho, tile index not a copy port        300 ps input delay
@@ -434,8 +436,23 @@ candidates                425 ps                 not a tile port
 APB                       4 ns                   not a tile port
 ========================= ===================== ==========================
 
-Between tiles the 765 ps and 490 ps leave about 340 ps for the channel, the
-unshared trunk with its 5% derate and the two tiles' clock offset. The tile
+Between tiles the 765 ps and 515 ps leave about 315 ps for the channel, the
+unshared trunk with its 5% derate and the two tiles' clock offset (340 ps on
+the chain).
+
+The copy edge: a halo or scan input of the copy reaches tile 0 or tile 11
+through the port's buffer. Counted from the copy's mean clock, the path
+takes the 460 ps port budget, the buffer and pin wire (about 21 ps at SS),
+and the tile's own path from its pin. Each budget counts from a reference
+register's late arrival and each capture from the early one, so the 5%
+derates cost 0.1 of the insertion between reference and capture: about 45 ps
+over the copy's 455 ps tree, where the tile's own timing, with its 250 ps
+tree, counts 25 ps. Flat timing also takes its reference register among the
+tiles', up to 8 ps off the top's. With the tile's halo input at 490 ps these
+left -4.5 ps at SS (run release_1, ``west_in_sat[18]`` into tile 0). At
+515 ps the copy edge holds 460 + 21 + 20 + 8 = 509 ps and 6 ps of margin,
+which the tile's 400 ps from pin to flop pays for, the hold delay behind the
+pin included. The tile
 feed, track and north-edge budgets assume a register in the top's strip that
 is clocked with the tiles (within 25 ps of their mean) and a route of up to
 300 um with repeaters, which takes about 250 ps at SS.
@@ -449,7 +466,7 @@ smallest scan flop, 29 ps at FF, covers). An input may therefore change
 60 ps before the receiving tile's mean clock, and the tile carries a minimum
 input delay of -60 ps on every halo, chain and scan input. The 10 ps hold
 uncertainty is applied on top by the constraints. The hold delay sits inside
-the receiving tile, right behind the pin and within the 425 ps budget, and
+the receiving tile, right behind the pin and within the 400 ps budget (425 ps on the chain), and
 the channel needs no buffer.
 
 Floorplan

@@ -96,6 +96,11 @@ set ::env(HOLD_FIX_MIN_SLACK) $hold_target
 # 82 ps by the fix's estimate, and the ECO left it at -10.5 ps of hold in every round
 # (clean build of commit 3457b2e). One HB2xp67 needs 64 ps there.
 unset_dont_use [get_lib_cells */HB2xp67_ASAP7_75t_R]
+# The ECO mends hold only up to its own target and 3 ps more, not to the flow's 15 ps
+# margin: in a trial on the routed tile of clean_2 with the halo inputs at 515 ps, the
+# second round put 50 hold buffers on 37 paths that already met the target (hold
+# +8.4 ps) and took setup from +4.2 to -2.1 ps, and the rounds stopped there.
+set ::env(HOLD_SLACK_MARGIN) [expr { $hold_target + 3.0 }]
 set ::env(HOLD_FIX_WIDE_CELL) HB2xp67_ASAP7_75t_R
 set ::env(HOLD_FIX_WIDE_STEP) 18
 source $::env(FLOW_SCRIPTS)/hold_fix.tcl

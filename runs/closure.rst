@@ -1,0 +1,152 @@
+Closure build: the copy edge and the tile's views
+=================================================
+
+Three changes after release 1.0 (run release_1), each from a gap that flat
+timing showed there, and one clean ``make signoff`` of the result (run
+closure_1).
+
+What release_1 left
+-------------------
+
+Flat timing at SS, func (``make flat-timing``, run release_1)::
+
+  func SS setup slack                      -4.5 ps          at least 0       FAIL
+    west_in_sat[18] to gen_tile[0].u_tile/u_brem/east_send_joined$_SDFF_PN0_/D
+  cfg SS setup                             +14.3 ps, tile 1 cfg_seed_thr[0]             within 10.0 ps FAIL
+  clk_core SS latency                      +12.1 ps, tile 4 max                         within 10.0 ps FAIL
+
+Halo input at the copy edge
+---------------------------
+
+Diagnosis. The path from the copy's ``west_in_sat[18]`` into tile 0 was
+timed three ways on release_1's and top_route_13's sign-off outputs (sta,
+both netlists and the sign-off SPEFs):
+
+- The tile alone, on its sign-off netlist and SS extraction: +13.3 ps from
+  ``west_in_*`` at the 490 ps budget (east_in +3.0 ps, chain_in +3.4 ps;
+  these are the tile's worst paths). Hold from the same inputs at FF:
+  +13.6 ps (west), +20.5 ps (east), +17.7 ps (chain).
+- The copy's part: port buffer ``input478`` (BUFx2, SLVT) 19.5 ps and pin
+  wire 1.1 ps, against 30 ps between the copy's 460 ps and the tile's
+  490 ps.
+- The clocks: flat, the input delay starts at the reference register's late
+  arrival (471.3 ps, a tile register) and the capture at tile 0's early
+  arrival (411.5 ps), -59.8 ps apart; in the tile alone the same two stand
+  -30.5 ps apart (254.9 and 224.4 ps). The 5% derates cost 0.1 of the
+  insertion, which is 455 ps in the copy and about 250 ps in the tile, and
+  flat takes its reference among the tiles' registers, 7.3 to 8.4 ps later
+  than the top's own.
+
+So the tile's 490 ps left the copy edge about 29 ps short of what the
+derates and the reference take, which no copy buffer could make up.
+
+Fix (commit 6ee8d90). The tile's halo and scan inputs take 515 ps (the
+specification's Port budgets: 460 + 21 + 20 + 8 = 509 ps, and 6 ps of
+margin). The chain inputs are never copy ports and keep 490 ps. The tile
+is hardened again with the new constraints; its hold budget (-60 ps) is
+unchanged.
+
+Settings inputs
+---------------
+
+Diagnosis (top_route_13, the path through tile 10's ``cfg_seed_thr[0]``):
+the top's BUFx5 drives 31.9 fF, 24 fF of it tile wire between the pin and
+the tile's input buffer ``input27``. The view reads its setup table at the
+pin's slew (84.6 ps); flat, the edge reaches ``input27`` at 190.7 ps. The
+flow's ``buffer_ports`` places the buffers among their loads.
+
+Fix (commit 6ee8d90). ``flow/scripts/pin_buffers.tcl`` (the tile's
+PRE_RESIZE_TCL) moves each input's port buffer to its pin before repair and
+legalization; inputs that get a hold chain at the pin after the tree
+(PORT_HOLD_PORTS) keep that chain first. It stops with FLW-0980 if an input
+has no single port buffer: run on placement of the kept build without that
+exception, it stopped on the eight ``scan_in`` pins, whose first cell is the
+chain's flop; with it, it moved 343 buffers.
+
+Clock latency of the views
+--------------------------
+
+Diagnosis. Release 1.0's notes put the +12.1 ps on the flow's extraction.
+That was wrong: the tile's views written on the sign-off's SS extraction
+(``signoff run --only parasitics``, read in sta on the sign-off's netlist)
+came out identical to those on the flow's, table for table. The earlier
+session had read the sign-off SPEF in sta with the path divider set to
+``|``, which leaves 29,604 drivers unannotated (``report_parasitic_annotation``;
+270, all without loads, when sta reads it as it stands), so its 15.8 ps came
+from missing wires.
+
+The cause is what is compared. The views' ``min_clock_tree_path`` and
+``max_clock_tree_path`` came from ``report_clock_latency``: the earliest
+register on its early path and the latest on its late path. Flat timing and
+the clock figures count each register midway between its early and late
+arrival. Even without derates the two paths of one register differ (tile
+alone, nominal, 20 ps edge at the pin: ``tower_iso_limit[2]`` 179.3 and
+194.0 ps, ``word[14]`` 229.8 and 246.2 ps), because OpenSTA carries the
+slews of the two paths apart. The view's spread was 69.0 ps against 51.4 ps
+flat, hence -5.6 ps at the earliest register and +12.1 ps at the latest.
+The arcs themselves are timed from the clock pin and don't use these values;
+the top's tree balancing (the middle of the two) and the comparison do.
+
+Fix (commit 3457b2e). The view writer gives the earliest and latest
+register arrival, each midway between its early and late path, nominal, less
+the SDC driver's delay into the pin. On tile_eco_4's layout at SS the values
+move from 178.9/247.9 ps (rise) to 187.2/238.6 ps, and every other table of
+the view is unchanged (``diff``). The middle, which the top balances to,
+moves by 0.5 ps.
+
+Trial: flat timing's view comparison on top_route_13's sign-off outputs with
+that view (sta, 4 threads, func SS)::
+
+  clk_core SS latency                      +2.9 ps, tile 1 min                          within 10.0 ps PASS
+  cfg SS setup                             +14.9 ps, tile 10 cfg_seed_thr[0]            within 10.0 ps FAIL
+
+(the cfg group needs the new tile, which top_route_13 doesn't have; every
+other group read as before).
+
+Clean build of 3457b2e (run clean_2, stopped)
+---------------------------------------------
+
+``make signoff`` on a clean clone of commit 3457b2e (env -i, empty build
+folder, NUM_CORES 8), stopped by hand in the tile's closing ECO. The
+stages up to there, against release_1's (flow's own figures)::
+
+  stage                       clean_2 (515 ps)    release_1 (490 ps)
+  tile CTS, after repair      setup +5.1 ps       +4.7 ps
+                              hold -33.2 ps       -27.8 ps
+  tile global route           setup -7.6 ps       +1.7 ps
+                              hold -7.6 ps        -11.0 ps
+  before ECO round 1          setup +0.1 ps       +4.4 ps
+                              hold -11.1 ps       -13.1 ps
+  before ECO round 2          setup +7.0 ps       -0.8 ps
+                              hold -10.2 ps       +8.0 ps
+  before ECO round 3          setup +10.0 ps      +7.0 ps
+                              hold -10.5 ps       +8.9 ps
+
+``pin_buffers.tcl`` moved 343 input buffers. One hold path stayed in every
+round (sta on the round's own extraction, FF)::
+
+  Startpoint: west_in_sat[18] (input port clocked by clk_core)
+  Endpoint: u_brem/join_east[1]$_SDFF_PN0_
+     -60.0   61.7 ^ input external delay
+      34.1   96.2 ^ port_hold_232319/Y (HB4xp67_ASAP7_75t_R)
+      13.7  109.9 ^ input256/Y (BUFx2_ASAP7_75t_SL)
+      ...
+      13.4  158.9 v hold6856/Y (BUFx2_ASAP7_75t_R)
+     -10.5   slack (VIOLATED)
+
+Its gates up to ``u_brem/_2616_`` are shared with the path into
+``u_brem/east_send_joined``, which has 23.3 ps of setup; the flop's own pin
+has 72.4 ps. The ECO's hold fix asks, for each BUFx2, three times its
+12 ps step at SS plus the 10 ps setup margin: two buffers (needed for the
++5 ps target) want 82 ps, so no pin fitted and the path was left.
+
+Fix (commit 60d944d). The ECO may take one HB2xp67 (about 19 ps at FF and
+40 ps at SS by the kit's tables at small loads) on a path where BUFx2 fits
+nowhere; its estimate needs 64 ps. Everything that fitted before is fixed
+as before.
+
+Trial (run eco_trial_1): round 1 of the ECO with the fix, on the routed
+tile of clean_2 (same database, NUM_CORES 6, a scratch folder): 159 hold
+buffers where clean_2 put 158, one of them an HB2xp67; before round 2,
+setup +4.2 ps and hold +8.4 ps, against clean_2's +7.0 and -10.2 ps. The
+ECO's next round repairs setup to its 8 ps target.

@@ -14,8 +14,10 @@ every own check passes but flat timing at SS. Flat setup misses by 4.5 ps
 on a halo input into tile 0, and the tile's timing view disagrees with flat
 timing by more than 10 ps on the settings inputs and the clock latency.
 **The design is therefore not signed off.** What remains is listed below
-and in `signoff/pending`. Later commits change only records and documents,
-not the sources of the build.
+and in `signoff/pending`. Commits after 6aed676 change the tile's halo
+input budget, its input buffers, its views' clock tree values and its
+closing ECO (section After release 1.0, record in `runs/closure.rst`);
+the table below is still release_1's.
 
 <img src="runs/egid_tile_route.png" alt="routed tile" width="60" align="right">
 
@@ -67,24 +69,38 @@ run on RTL and netlists, the copy's views against its sign-off (within
 closing ECOs are stages of `make signoff` that work in rounds and fail when
 their margins are short.
 
-Open:
+Open on release_1, and what the later commits do about it:
 
 - Flat setup at SS is -4.5 ps on `west_in_sat[18]` into tile 0, where
-  sign-off reads +4.1 ps. Flat timing counts the port budgets from a tile
-  register that is 7.3 ps later than the top's own reference, which
-  sign-off uses. The kept build of run top_route_13 (same RTL, flow of an
-  earlier commit) had +0.4 ps there. The copy-edge budget has no margin
-  left for the tile's hold delay behind the halo pins (design review, A8).
+  sign-off reads +4.1 ps. The copy edge left 30 ps between the copy's
+  460 ps port budget and the tile's 490 ps, but the port buffer takes
+  21 ps, the derates over the copy's longer tree 20 ps more than the
+  tile's own timing counts, and flat timing's reference register up to
+  8 ps. The tile's halo and scan inputs now take 515 ps (specification,
+  Port budgets; design review, A8 and A9).
 - The tile's views against flat timing at SS: the settings inputs
   (+14.3 ps) and the clock latency (+12.1 ps at every tile). The settings
-  inputs' buffers sit up to 24 fF of tile wire from their pins, and the
-  views are written on the flow's extraction, which reads the tile's tree
-  15.8 ps longer than the sign-off's. Both need the tile hardened again
-  (design review, C5).
+  inputs' buffers sat up to 24 fF of tile wire from their pins; each
+  input's buffer now goes to its pin. The views' clock tree values were
+  the earliest early and the latest late path, where flat timing counts
+  midway arrivals; they are now midway arrivals too (on top_route_13's
+  outputs: +2.9 ps). The earlier reading, that the flow's extraction made
+  the difference, was wrong (design review, C5).
 - Tiles 0 and 11 sit -0.1 and +12.4 ps from the copy's mean clock, against
-  the 10 ps that the design review asks (A8).
+  the 10 ps that the design review asks (A8). Not changed: the copy-edge
+  budget now carries a margin, and flat timing judges it.
 - Scan chains are not ordered by clock-gate group (C9), left for area
   recovery.
+- The first clean build with the new budget (run clean_2, commit 3457b2e)
+  left one tile hold path at -10.5 ps in every ECO round, where the
+  ECO's hold fix found no setup room for two small buffers. The ECO now
+  may take one larger hold cell there (commit 60d944d; a trial round on
+  the same database ended at hold +8.4 ps).
+
+## After release 1.0
+
+The run closure_1 is one `make signoff` on a clean clone of commit
+60d944d. CLOSURE_STATUS
 
 ## Release 1.0
 
