@@ -147,7 +147,7 @@ and the changes below already include their fixes.
      - The 116 halo inputs of the copy reach the end tiles' pins without a buffer, and the electrical check wants one at every port. No row lies beside these pins.
      - high
      - A short row at each halo input pin's height in the 2 um edge gaps, with a tap at both ends, holds that port's buffer (BUFx2, SLVT). The copy edge then leaves about 15 ps for the buffer within the 30 ps of the specification's copy-edge budget (flat slack of the halo inputs before the change: +13.8 ps west, +21.9 ps east at SS).
-     - run top_route_10: every port has its buffer; flat setup of the halo inputs +7.1 ps (west) and +1.4 ps (east) at SS, hold +55.7 ps at FF; run top_route_13: +0.4 ps; run release_1: -4.5 ps at SS (west_in_sat[18] into tile 0), which failed. The tile's halo and scan inputs then took 515 ps instead of 490 ps, and the tile was hardened again (see A8). Run closure_1: TBD_C3
+     - run top_route_10: every port has its buffer; flat setup of the halo inputs +7.1 ps (west) and +1.4 ps (east) at SS, hold +55.7 ps at FF; run top_route_13: +0.4 ps; run release_1: -4.5 ps at SS (west_in_sat[18] into tile 0), which failed. The tile's halo and scan inputs then took 515 ps instead of 490 ps, and the tile was hardened again (see A8). Run closure_1 not yet ended
    * - C4
      - The clean rebuild's tile came out of detailed routing different from tile_eco_3, and its closing ECO left hold at -7.1 ps at FF.
      - high
@@ -157,7 +157,7 @@ and the changes below already include their fixes.
      - Flat timing reads 22.7 ps more than the tile's Liberty view on rho into tile 0 (top_route_8).
      - medium
      - ``write_timing_model`` leaves out the 5% derates (19.2 of the 22.6 ps) and takes every input at the BUFx4's slew. The views are now timed again with the derates, as tables over input slew, as the copy's are. Two groups stayed open at SS on release_1. The settings inputs' buffers sat up to 24 fF of tile wire away from their pins, and flat, the copy's wire resistance ahead of that wire slowed the edge at the buffer to 190.7 ps (tile 10, ``cfg_seed_thr[0]``), where the view's table saw the 84.6 ps at the pin: each input's port buffer now goes to its pin before repair (``pin_buffers.tcl``). The views' clock tree paths were the earliest register on its early path and the latest on its late path, which differ from the midway arrivals that flat timing counts even without derates (OpenSTA carries the two paths' slews apart): they now give the earliest and latest midway arrival. The earlier reading, that the flow's extraction made the tree 15.8 ps longer, was wrong (views on the sign-off's extraction came out identical; that session had left 29,604 drivers unannotated).
-     - flat timing's comparison of each tile port group: within 10 ps but the settings inputs (+14.9 ps) and the clock latency at SS (+12.2 ps, the same at every tile), run top_route_13; sessions on its sign-off outputs traced the two causes. Run release_1: +14.3 and +12.1 ps; the new clock tree paths on top_route_13's outputs: +2.9 ps. Run closure_1: TBD_C5
+     - flat timing's comparison of each tile port group: within 10 ps but the settings inputs (+14.9 ps) and the clock latency at SS (+12.2 ps, the same at every tile), run top_route_13; sessions on its sign-off outputs traced the two causes. Run release_1: +14.3 and +12.1 ps; the new clock tree paths on top_route_13's outputs: +2.9 ps. Run closure_1 not yet ended
    * - C6
      - Flat ``clk_core`` skew 107.8 ps at SS (tile means from -20.5 to +17.9 ps around the copy's), ``pclk`` skew 124.7 ps, and six ``pclk`` registers over the clock slew limit behind a pad placed at its net's driver.
      - medium
@@ -216,13 +216,13 @@ and the changes below already include their fixes.
    * - A8
      - The copy-edge budget rests on one run's tile clock offsets. A tile that leads the copy's mean by 25 ps leaves 5 ps for the buffer.
      - medium
-     - The copy-edge budget now holds the derates' cost over the copy's longer tree and the reference register's offset (the specification's Port budgets): the tile's halo and scan inputs take 515 ps, which leaves 49 ps beyond the copy's 460 ps port budget for the port buffer (21 ps), the derates (20 ps) and the reference (8 ps). The end tiles' offsets are not held to 10 ps (release_1: -0.1 and +12.4 ps; closure_1: TBD_A8off); flat timing of the halo inputs judges the margin. On release_1 the gap of -4.5 ps flat against +4.1 ps at sign-off came 7.3 ps from the port budgets' reference register, which flat timing picks among the tiles' registers and sign-off among the top's own, and the rest from the view.
-     - flat timing of the halo inputs; path sessions on top_route_13's sign-off outputs; run closure_1: TBD_A8
+     - The copy-edge budget now holds the derates' cost over the copy's longer tree and the reference register's offset (the specification's Port budgets): the tile's halo and scan inputs take 515 ps, which leaves 49 ps beyond the copy's 460 ps port budget for the port buffer (21 ps), the derates (20 ps) and the reference (8 ps). The end tiles' offsets are not held to 10 ps (release_1: -0.1 and +12.4 ps; closure_1 not yet ended); flat timing of the halo inputs judges the margin. On release_1 the gap of -4.5 ps flat against +4.1 ps at sign-off came 7.3 ps from the port budgets' reference register, which flat timing picks among the tiles' registers and sign-off among the top's own, and the rest from the view.
+     - flat timing of the halo inputs; path sessions on top_route_13's sign-off outputs; run closure_1 not yet ended
    * - A9
      - Moving budget into the tile would cost setup inside the frozen tile, which signed off with +8.5 ps.
      - medium
      - First not needed (the buffer fitted the copy's budget on top_route_10), then taken: release_1 failed flat by 4.5 ps, and the tile's halo and scan inputs moved from 490 to 515 ps. The chain inputs, never copy ports, keep 490 ps. The tile closes the tighter budget in its own sign-off.
-     - run top_route_10 (halo inputs +1.4 ps at SS, flat); run closure_1: TBD_A9
+     - run top_route_10 (halo inputs +1.4 ps at SS, flat); run closure_1 not yet ended
    * - A10
      - Only the 116 halo inputs lack a buffer. Outputs have theirs, and the clock ports belong to the tree.
      - low

@@ -148,5 +148,13 @@ as before.
 Trial (run eco_trial_1): round 1 of the ECO with the fix, on the routed
 tile of clean_2 (same database, NUM_CORES 6, a scratch folder): 159 hold
 buffers where clean_2 put 158, one of them an HB2xp67; before round 2,
-setup +4.2 ps and hold +8.4 ps, against clean_2's +7.0 and -10.2 ps. The
-ECO's next round repairs setup to its 8 ps target.
+setup +4.2 ps and hold +8.4 ps, against clean_2's +7.0 and -10.2 ps.
+Round 2 then resized 13 cells for setup and put 50 hold buffers on 37
+paths, whose hold slack already met the ECO's 5 ps target but not the
+flow's 15 ps margin that the hold fix works to. Before round 3: setup
+-2.1 ps (``east_in_sat[19]`` into ``u_brem/cluster_et[6]``, through three
+hold buffers), hold +8.4 ps; the round gained nothing and the ECO ended
+with its margins short.
+
+Fix (commit 06373ed). The ECO's hold fix works to the ECO's own target
+plus 3 ps (8 ps) instead of the flow's 15 ps.

@@ -100,7 +100,9 @@ Open on release_1, and what the later commits do about it:
 ## After release 1.0
 
 The run closure_1 is one `make signoff` on a clean clone of commit
-60d944d. CLOSURE_STATUS
+60d944d. Its figures go to `runs/closure.rst` when it ends;
+until then the table above is release_1's, and nothing of the later
+commits is signed off.
 
 ## Release 1.0
 
