@@ -158,3 +158,38 @@ with its margins short.
 
 Fix (commit 06373ed). The ECO's hold fix works to the ECO's own target
 plus 3 ps (8 ps) instead of the flow's 15 ps.
+
+Trial (run eco_trial_2): the ECO of commit 06373ed on the same routed tile
+(NUM_CORES 6, scratch folder). Round 1 added 35 hold buffers (one
+HB2xp67) and routed 96 nets again::
+
+  before round 1: setup 0.1 ps, hold -11.1 ps, slew and capacitance 0 pins
+  before round 2: setup 8.3 ps, hold 8.5 ps, slew and capacitance 0 pins
+  margins met
+
+``signoff run --only`` on that layout: slack, electrical, clocks, placement,
+routing, power, exceptions, constrained and record pass (setup +4.8 ps,
+hold +8.5 ps, cell area 4,848.4 um2 against the record's 4,870.2).
+
+closure_1: the tile
+-------------------
+
+``make signoff`` on a clone of commit 06373ed in a folder of its own, with
+an empty build folder, under ``env -i`` with an empty HOME and
+NUM_CORES = 8, started at 04:22. The tile's stages repeat clean_2's to the
+picosecond (placement moved the same 343 input buffers; global routing
+setup -7.6 ps, hold -7.6 ps), and its ECO repeats eco_trial_2's (35 hold
+buffers, 96 nets, the same margins). The views give the clock tree paths
+187.5/191.3 ps (min, rise/fall) and 232.6 ps (max, rise) at SS, and the
+top's tree takes 220.6 ps from them (derate 1.05).
+
+The tile's sign-off, in ``make signoff``::
+
+  slack       setup +4.8 ps at SS, hold +8.5 ps at FF (func and shift)
+  clocks      port skew 27.7 ps, clock-pin slew 35.1 ps
+  ir          0.29%
+  power       4.06 mW at the workload
+  placement   35,085 placed cells, 62.1%
+  mutants     90% of all and of control mutants
+  record      16 of 16 figures within 2% of runs/signoff.csv
+  SIGNOFF PASS egid_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
