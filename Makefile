@@ -99,7 +99,7 @@ $(ECO)/6_final.gds: $(BUILD)/egid_tile/results/6_final.odb flow/scripts/eco.tcl 
 
 # Timing views, one corner a session, the three sessions side by side. The landing
 # checks use views of the placed tile.
-view_sdc = VIEW_SDC=$(CURDIR)/flow/egid_tile/view.sdc VIEW_SIGNOFF=1
+view_sdc = VIEW_SDC=$(CURDIR)/flow/egid_tile/view.sdc VIEW_SIGNOFF=1 VIEW_REGISTER_LATENCY=1
 top_view_sdc = VIEW_SDC=$(CURDIR)/flow/egid/func.sdc TIMING_VIEW=1
 define write_views
 	$(call run,$(2),flow/scripts/write_abstract.tcl,views_lef) VIEW_STAGE=$(1) $(3)

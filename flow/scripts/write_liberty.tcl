@@ -386,28 +386,45 @@ if { $signoff } {
   # The arcs are timed from the clock pin and do not use these values; the parent's
   # tree balancing and its clock figures do. (write_timing_model also left the tiles'
   # own latency out of the falling edge's minimum.)
-  sta::worst_slack_cmd max
+  # Only a level without hardened blocks (VIEW_REGISTER_LATENCY, the tile): the copy's
+  # view counts its tiles' registers through their views, which only
+  # report_clock_latency -include_internal_latency sees (with this block, the copy's
+  # views of run closure_1 read their minimum latency 113 to 188 ps early).
   set latencies {}
-  foreach clock [all_clocks] {
-    set source [get_full_name [lindex [get_property $clock sources] 0]]
-    foreach edge {rise fall} {
-      # Arrivals count from the clock's edge, and the SDC driver's delay into the pin
-      # comes off, as in the other arcs.
-      set driven [expr { [sta::time_sta_ui [$clock time $edge]]
-                         + ([driver $source $edge min nominal] + [driver $source $edge max nominal]) / 2.0 }]
-      set times {}
-      foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
-        set late [get_property $pin arrival_max_$edge]
-        set early [get_property $pin arrival_min_$edge]
-        if { ![string match *INF* $late$early] } {
-          lappend times [expr { ($late + $early) / 2.0 - $driven }]
+  if { [info exists ::env(VIEW_REGISTER_LATENCY)] } {
+    sta::worst_slack_cmd max
+    foreach clock [all_clocks] {
+      set source [get_full_name [lindex [get_property $clock sources] 0]]
+      foreach edge {rise fall} {
+        # Arrivals count from the clock's edge, and the SDC driver's delay into the pin
+        # comes off, as in the other arcs.
+        set driven [expr { [sta::time_sta_ui [$clock time $edge]]
+                           + ([driver $source $edge min nominal] + [driver $source $edge max nominal]) / 2.0 }]
+        set times {}
+        foreach pin [all_registers -edge_triggered -clock_pins -clock $clock] {
+          set late [get_property $pin arrival_max_$edge]
+          set early [get_property $pin arrival_min_$edge]
+          if { ![string match *INF* $late$early] } {
+            lappend times [expr { ($late + $early) / 2.0 - $driven }]
+          }
         }
+        if { [llength $times] == 0 } {
+          utl::error FLW 976 "No register of [get_name $clock] has a $edge arrival in $view."
+        }
+        dict set latencies [list $source min_clock_tree_path $edge] [tcl::mathfunc::min {*}$times]
+        dict set latencies [list $source max_clock_tree_path $edge] [tcl::mathfunc::max {*}$times]
       }
-      if { [llength $times] == 0 } {
-        utl::error FLW 976 "No register of [get_name $clock] has a $edge arrival in $view."
+    }
+  } else {
+    with_output_to_variable report { report_clock_latency -include_internal_latency -digits 5 }
+    foreach line [split $report "\n"] {
+      if { [regexp {^Clock (\S+)$} $line -> name] } {
+        set clock [get_full_name [lindex [get_property [get_clocks $name] sources] 0]]
+      } elseif { [regexp {^(rise|fall) -> (rise|fall)$} $line -> edge] } {
+      } elseif { [regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late] } {
+        dict set latencies [list $clock min_clock_tree_path $edge] [expr { $early - [driver $clock $edge min nominal] }]
+        dict set latencies [list $clock max_clock_tree_path $edge] [expr { $late - [driver $clock $edge max nominal] }]
       }
-      dict set latencies [list $source min_clock_tree_path $edge] [tcl::mathfunc::min {*}$times]
-      dict set latencies [list $source max_clock_tree_path $edge] [tcl::mathfunc::max {*}$times]
     }
   }
 
