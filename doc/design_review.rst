@@ -147,22 +147,22 @@ and the changes below already include their fixes.
      - The 116 halo inputs of the copy reach the end tiles' pins without a buffer, and the electrical check wants one at every port. No row lies beside these pins.
      - high
      - A short row at each halo input pin's height in the 2 um edge gaps, with a tap at both ends, holds that port's buffer (BUFx2, SLVT). The copy edge then leaves about 15 ps for the buffer within the 30 ps of the specification's copy-edge budget (flat slack of the halo inputs before the change: +13.8 ps west, +21.9 ps east at SS).
-     - run top_route_10: every port has its buffer; flat setup of the halo inputs +7.1 ps (west) and +1.4 ps (east) at SS, hold +55.7 ps at FF; run top_route_13: +0.4 ps; run release_1: -4.5 ps at SS (west_in_sat[18] into tile 0), which failed. The tile's halo and scan inputs then took 515 ps instead of 490 ps, and the tile was hardened again (see A8). Run closure_1 not yet ended
+     - run top_route_10: every port has its buffer; flat setup of the halo inputs +7.1 ps (west) and +1.4 ps (east) at SS, hold +55.7 ps at FF; run top_route_13: +0.4 ps; run release_1: -4.5 ps at SS (west_in_sat[18] into tile 0), which failed. The tile's halo and scan inputs then took 515 ps instead of 490 ps, and the tile was hardened again (see A8). Run closure_1: flat setup of the halo inputs +4.0 ps at SS (east_in_sat[19] into tile 11), hold at FF +6.7 ps overall; the copy's sign-off reads setup +18.0 ps
    * - C4
      - The clean rebuild's tile came out of detailed routing different from tile_eco_3, and its closing ECO left hold at -7.1 ps at FF.
      - high
      - The closing ECO runs in rounds, one session each, timed on its own extraction at both corners, until setup is at least 0, hold at least +5 ps at the fast corner and no slew or capacitance miss remains, or a round gains nothing. ``make tile-eco`` fails when the margins are short.
-     - clean builds tile_clean_a and tile_clean_b: the same routed and mended layout byte for byte, margins met on the flow's extraction, sign-off setup -2.2 ps on 3 endpoints (hold passes); the ECO now keeps +8 ps of setup. Run release_1 (clean make signoff): four ECO rounds to the margins, sign-off setup +3.0 ps and hold +10.1 ps
+     - clean builds tile_clean_a and tile_clean_b: the same routed and mended layout byte for byte, margins met on the flow's extraction, sign-off setup -2.2 ps on 3 endpoints (hold passes); the ECO now keeps +8 ps of setup. Run release_1 (clean make signoff): four ECO rounds to the margins, sign-off setup +3.0 ps and hold +10.1 ps; run clean_2 (515 ps halo inputs): one hold path (-10.5 ps) that no round mended, for want of setup room for two small buffers; the ECO now may take one HB2xp67 and mends hold to its target plus 3 ps. Run closure_1: one ECO round to the margins (35 hold buffers), sign-off setup +4.8 ps and hold +8.5 ps; its stages up to the ECO repeat clean_2's to the picosecond
    * - C5
      - Flat timing reads 22.7 ps more than the tile's Liberty view on rho into tile 0 (top_route_8).
      - medium
      - ``write_timing_model`` leaves out the 5% derates (19.2 of the 22.6 ps) and takes every input at the BUFx4's slew. The views are now timed again with the derates, as tables over input slew, as the copy's are. Two groups stayed open at SS on release_1. The settings inputs' buffers sat up to 24 fF of tile wire away from their pins, and flat, the copy's wire resistance ahead of that wire slowed the edge at the buffer to 190.7 ps (tile 10, ``cfg_seed_thr[0]``), where the view's table saw the 84.6 ps at the pin: each input's port buffer now goes to its pin before repair (``pin_buffers.tcl``). The views' clock tree paths were the earliest register on its early path and the latest on its late path, which differ from the midway arrivals that flat timing counts even without derates (OpenSTA carries the two paths' slews apart): they now give the earliest and latest midway arrival. The earlier reading, that the flow's extraction made the tree 15.8 ps longer, was wrong (views on the sign-off's extraction came out identical; that session had left 29,604 drivers unannotated).
-     - flat timing's comparison of each tile port group: within 10 ps but the settings inputs (+14.9 ps) and the clock latency at SS (+12.2 ps, the same at every tile), run top_route_13; sessions on its sign-off outputs traced the two causes. Run release_1: +14.3 and +12.1 ps; the new clock tree paths on top_route_13's outputs: +2.9 ps. Run closure_1 not yet ended
+     - flat timing's comparison of each tile port group: within 10 ps but the settings inputs (+14.9 ps) and the clock latency at SS (+12.2 ps, the same at every tile), run top_route_13; sessions on its sign-off outputs traced the two causes. Run release_1: +14.3 and +12.1 ps; the new clock tree paths on top_route_13's outputs: +2.9 ps. Run closure_1: settings inputs +3.1 ps and clock latency +3.0 ps at SS, every group within 10 ps at FF; but the tower halo groups read -15.9 ps (west_out, tile 0) and -14.5 ps (east_in, tile 9) at SS, the view more pessimistic than flat, not traced yet. The same change made the copy's views read their minimum clock latency 113 to 188 ps early (they left out the tiles' internal latency); commit 0a6843e keeps it for the tile only, and model agreement of the copy's views is to be run again
    * - C6
      - Flat ``clk_core`` skew 107.8 ps at SS (tile means from -20.5 to +17.9 ps around the copy's), ``pclk`` skew 124.7 ps, and six ``pclk`` registers over the clock slew limit behind a pad placed at its net's driver.
      - medium
      - The tile pins are padded again on the global routes before the register taps, and ``pclk``'s pads go among their loads.
-     - run top_route_10, flat: clk_core skew 82.5 ps at SS and 56.3 ps at FF, pclk 54.9 ps, tile means within 14.3 ps, clock-pin slew 38.2 ps at TT (the tile pins are still padded only on the estimated wires)
+     - run top_route_10, flat: clk_core skew 82.5 ps at SS and 56.3 ps at FF, pclk 54.9 ps, tile means within 14.3 ps, clock-pin slew 38.2 ps at TT (the tile pins are still padded only on the estimated wires); run release_1: skew 83.3 ps at SS, tile means within 18.5 ps; run closure_1: skew 99.7 ps at SS, tile 7 at -25.4 ps from the copy mean and the halo port window 62.6 ps, both over their limits (open)
    * - C7
      - Five links of the ``pclk`` scan chain reach 372 ps of slew at SS. The chain is one band along the whole north strip, and its snake ordered each half by y, so that consecutive links went back and forth in x.
      - medium
@@ -172,7 +172,7 @@ and the changes below already include their fixes.
      - The top's closing ECO (top_eco_3) rerouted 1,103 nets in the north strip and lost 273 ps.
      - medium
      - ``make top-eco`` works in rounds on the routed top: slow nets' drivers are sized, a buffer goes in only where sizing can't reach, setup is repaired by sizing, hold buffers go in only under the target, unchanged cells stay locked, and only the nets whose pins changed are routed again. A round that stops on a pin without access point (DRT-1231) runs again with those cells' nets routed again.
-     - trial on top_route_10: -52.2 to +8.3 ps in one round, 80 nets; run top_route_13: 9 drivers sized, 4 buffers and one hold buffer added, 52 nets routed again, sign-off setup +12.0 ps and hold +8.3 ps
+     - trial on top_route_10: -52.2 to +8.3 ps in one round, 80 nets; run top_route_13: 9 drivers sized, 4 buffers and one hold buffer added, 52 nets routed again, sign-off setup +12.0 ps and hold +8.3 ps; run closure_1: four rounds, margins short (setup +4.4 ps on the view's check at tile 11's east_in_sat[19], which sizing can't reach), and sign-off hold -1.0 ps at FF on xtal_valid into u_feed/row_valid, counted from a reference register 58.5 ps earlier than the flop's clock, where the ECO read +8.2 ps
    * - C9
      - Each tile chain changes clock-gate group 170 to 240 times, and about 2,800 hold buffers sit on shift paths.
      - low
@@ -216,13 +216,13 @@ and the changes below already include their fixes.
    * - A8
      - The copy-edge budget rests on one run's tile clock offsets. A tile that leads the copy's mean by 25 ps leaves 5 ps for the buffer.
      - medium
-     - The copy-edge budget now holds the derates' cost over the copy's longer tree and the reference register's offset (the specification's Port budgets): the tile's halo and scan inputs take 515 ps, which leaves 49 ps beyond the copy's 460 ps port budget for the port buffer (21 ps), the derates (20 ps) and the reference (8 ps). The end tiles' offsets are not held to 10 ps (release_1: -0.1 and +12.4 ps; closure_1 not yet ended); flat timing of the halo inputs judges the margin. On release_1 the gap of -4.5 ps flat against +4.1 ps at sign-off came 7.3 ps from the port budgets' reference register, which flat timing picks among the tiles' registers and sign-off among the top's own, and the rest from the view.
-     - flat timing of the halo inputs; path sessions on top_route_13's sign-off outputs; run closure_1 not yet ended
+     - The copy-edge budget now holds the derates' cost over the copy's longer tree and the reference register's offset (the specification's Port budgets): the tile's halo and scan inputs take 515 ps, which leaves 49 ps beyond the copy's 460 ps port budget for the port buffer (21 ps), the derates (20 ps) and the reference (8 ps). The end tiles' offsets are not held to 10 ps (release_1: -0.1 and +12.4 ps; closure_1: +13.0 and -7.3 ps at SS, tile 7 at -25.4 ps, beyond the 25 ps of the clock figures); flat timing of the halo inputs judges the margin. On release_1 the gap of -4.5 ps flat against +4.1 ps at sign-off came 7.3 ps from the port budgets' reference register, which flat timing picks among the tiles' registers and sign-off among the top's own, and the rest from the view.
+     - flat timing of the halo inputs; path sessions on top_route_13's sign-off outputs; run closure_1: +4.0 ps at SS
    * - A9
      - Moving budget into the tile would cost setup inside the frozen tile, which signed off with +8.5 ps.
      - medium
      - First not needed (the buffer fitted the copy's budget on top_route_10), then taken: release_1 failed flat by 4.5 ps, and the tile's halo and scan inputs moved from 490 to 515 ps. The chain inputs, never copy ports, keep 490 ps. The tile closes the tighter budget in its own sign-off.
-     - run top_route_10 (halo inputs +1.4 ps at SS, flat); run closure_1 not yet ended
+     - run top_route_10 (halo inputs +1.4 ps at SS, flat); run closure_1: flat +4.0 ps at SS; the tile signs off with +4.8 ps of setup and +8.5 ps of hold under the new budget
    * - A10
      - Only the 116 halo inputs lack a buffer. Outputs have theirs, and the clock ports belong to the tree.
      - low

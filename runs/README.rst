@@ -57,6 +57,10 @@ top_route_12              top     detail rt   -3.2 (ext)   n/a       -2.4      0
 top_route_13              top     sign-off    +12.0        0         +8.3      0      0        n/a   17,541 own  tile pins padded past half a pad; ECO
 release_1 (tile)          tile    sign-off    +3.0         0         +10.1     0      0        62.3% 35,411      clean make signoff of 6aed676
 release_1 (copy)          top     sign-off    +4.1         0         +6.8      0      0        n/a   17,625 own  same run; flat setup -4.5 ps
+clean_2 (tile)            tile    ECO         +10.0 (ext)  0         -10.5     n/a    n/a      n/a   n/a         515 ps halo inputs; stopped in the ECO
+eco_trial_2               tile    ECO         +8.3 (ext)   0         +8.5      n/a    n/a      n/a   n/a         ECO with the hold target, on clean_2
+closure_1 (tile)          tile    sign-off    +4.8         0         +8.5      0      0        62.1% 35,085      clean make signoff of 06373ed
+closure_1 (copy)          top     sign-off    +18.0        0         -1.0      0      0        n/a   17,475 own  same run; hold miss on xtal_valid
 ========================= ======= =========== ============ ========= ========= ====== ======== ===== =========== ===============================
 
 Rows marked (ext) read the flow's own extraction of the routed layout, not
@@ -66,4 +70,5 @@ previous session's tile views, in a scratch folder (record in
 top_route.rst). runs/signoff.csv holds the main figures of each level's
 recorded sign-off run, written by the sign-off command's --record.
 The two release_1 rows are the clean build of release 1.0, recorded in
-release.rst, from which runs/signoff.csv was last written.
+release.rst, from which runs/signoff.csv was last written. The clean_2,
+eco_trial_2 and closure_1 rows are recorded in closure.rst.

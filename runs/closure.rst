@@ -176,7 +176,10 @@ closure_1: the tile
 
 ``make signoff`` on a clone of commit 06373ed in a folder of its own, with
 an empty build folder, under ``env -i`` with an empty HOME and
-NUM_CORES = 8, started at 04:22. The tile's stages repeat clean_2's to the
+NUM_CORES = 8, started at 04:22 and ended at 07:56 (3 h 34 min); the make
+target exits with an error (the top's ECO margins, the copy's sign-off
+and the own checks below). The layout pictures in ``runs/`` are this
+run's. The tile's stages repeat clean_2's to the
 picosecond (placement moved the same 343 input buffers; global routing
 setup -7.6 ps, hold -7.6 ps), and its ECO repeats eco_trial_2's (35 hold
 buffers, 96 nets, the same margins). The views give the clock tree paths
@@ -193,3 +196,71 @@ The tile's sign-off, in ``make signoff``::
   mutants     90% of all and of control mutants
   record      16 of 16 figures within 2% of runs/signoff.csv
   SIGNOFF PASS egid_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+closure_1: the copy
+-------------------
+
+The top's tree took the tile's insertion as 220.6 ps (min 187.5, max
+232.6 ps, derate 1.05). Global routing ended with setup -28.3 ps and hold
++12.5 ps after its repairs (release_1: -27.1 and +14.2 ps); after detailed
+routing the flow's extraction read setup +4.4 ps. The closing ECO::
+
+  before round 1: setup 4.4 ps, hold 4.7 ps, slew and capacitance 6 pins
+  before round 2: setup 4.4 ps, hold 8.2 ps, slew and capacitance 2 pins
+  before round 3: setup 4.4 ps, hold 8.2 ps, slew and capacitance 1 pins
+  before round 4: setup 4.4 ps, hold 8.2 ps, slew and capacitance 0 pins
+  margins short
+
+Its worst setup endpoint is the view's check at ``gen_tile[11].u_tile/east_in_sat[19]``,
+whose driver is the copy's edge-row buffer, and sizing found nothing, so
+``make top-eco`` fails (setup 4.4 ps against its 8 ps).
+
+The sign-off command, in ``make signoff``::
+
+  slack       setup/func/SS +18.0 ps
+              fail hold/func/FF: -0.000986 ns (at least 0), xtal_valid to u_feed/row_valid$_SDFF_PN0_/D; 1 of 9479 endpoints miss
+              fail hold/shift/FF: the same path
+  clocks      port skew 42.3 ps (at most 47.15), clock-pin slew 46.9 ps (at most 60)
+  ir          1.13%
+  power       55.89 mW at the workload
+  record      17 of 17 figures within 2% of runs/signoff.csv
+  SIGNOFF FAIL egid (not signed off): 28 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The hold miss: sign-off counts the input budget of ``xtal_valid`` from its
+reference register ``gen_pair[0].u_broadcast/applied[63]`` (early arrival
+275.6 ps at FF), and ``u_feed/row_valid`` is clocked 58.5 ps later
+(334.1 ps) behind its pads; the path (port buffer, ``u_feed/place3348``,
+one AND2) takes 71.5 ps. The ECO, on its own extraction and its own
+reference, read hold +8.2 ps. Flat timing reads +6.7 ps on the same path,
+counting from a tile register. Not fixed in this build.
+
+Own checks (``make signoff``, after the sign-off)::
+
+  flat func SS   setup +4.0 ps (east_in_sat[19] into tile 11), hold +22.1 ps         PASS
+  flat func FF   setup +207.9 ps, hold +6.7 ps (xtal_valid into u_feed/row_valid)   PASS
+  flat shift     SS setup +680.0, hold +23.7 ps; FF hold +6.4 ps                    PASS
+  clk_core SS    insertion 516.4 ps, skew 99.7 ps (at most 100)                     PASS
+  tile 7 mean    -25.4 ps from the copy's mean at SS (within 25)                    FAIL
+  halo window    62.6 ps at SS (at most 60); 45.2 ps at FF                          FAIL
+  tile view against flat, SS: cfg +3.1 ps, clock latency +3.0 ps                   PASS
+                 west_out -15.9 ps (tile 0 west_out_tower[0]),
+                 east_in -14.5 ps (tile 9 east_in_tower[0])                        FAIL
+  tile view against flat, FF: every group within 10 ps                             PASS
+  floorplan figures                                                                PASS
+  four-state (RTL and netlists)                                                    PASS
+  two-copy       setup +196.2 ps at SS, hold +115.7 ps at FF                         PASS
+  model agreement (copy views against sign-off)                                    FAIL
+                 clk_core latency: min -187.8 ps (SS), -140.0 (TT), -113.2 (FF)
+
+The copy's views failed because the views' new clock tree values (commit
+3457b2e) also applied to the copy, whose registers there leave out its
+tiles' internal latency, which ``report_clock_latency
+-include_internal_latency`` counted. Commit 0a6843e keeps the new values
+for the tile only.
+
+The tile means spread from -25.4 to +22.3 ps (release_1: -18.5 to
++14.1 ps), with the same balancing scripts and a tile insertion that moved
+by 0.5 ps. The two port groups of the view comparison that miss at SS
+(the view 14.5 to 15.9 ps more pessimistic than flat, on tower halo pins
+between tiles) read within 10 ps on release_1. Neither was traced in this
+session.

@@ -16,12 +16,12 @@ timing by more than 10 ps on the settings inputs and the clock latency.
 **The design is therefore not signed off.** What remains is listed below
 and in `signoff/pending`. Commits after 6aed676 change the tile's halo
 input budget, its input buffers, its views' clock tree values and its
-closing ECO (section After release 1.0, record in `runs/closure.rst`);
-the table below is still release_1's.
+closing ECO; their clean build closure_1 is not signed off either
+(section After release 1.0). The table below is release_1's.
 
-<img src="runs/egid_tile_route.png" alt="routed tile" width="60" align="right">
+<img src="runs/egid_tile_route.png" alt="routed tile, run closure_1" width="60" align="right">
 
-![routed copy, run release_1](runs/egid_route.png)
+![routed copy, run closure_1](runs/egid_route.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -100,9 +100,38 @@ Open on release_1, and what the later commits do about it:
 ## After release 1.0
 
 The run closure_1 is one `make signoff` on a clean clone of commit
-60d944d. Its figures go to `runs/closure.rst` when it ends;
-until then the table above is release_1's, and nothing of the later
-commits is signed off.
+06373ed (env -i, empty build folder, NUM_CORES 8, 04:22 to 07:56; record in
+`runs/closure.rst`). **It is not signed off either.**
+
+| Figure | closure_1 | release_1 |
+|---|---|---|
+| Tile sign-off | SIGNOFF PASS, setup +4.8 ps, hold +8.5 ps | SIGNOFF PASS, +3.0 / +10.1 ps |
+| Tile placed cells, power, IR drop | 35,085, 4.06 mW, 0.29% | 35,411, 4.06 mW, 0.27% |
+| Copy sign-off | **SIGNOFF FAIL**: hold -1.0 ps at FF on one endpoint (`xtal_valid`); setup +18.0 ps | SIGNOFF PASS, +4.1 / +6.8 ps |
+| Copy port skew, clock-pin slew, IR drop, power | 42.3 ps, 46.9 ps, 1.13%, 55.89 mW | 39.3 ps, 46.6 ps, 1.22%, 56.05 mW |
+| Flat timing | setup +4.0 ps at SS, hold +6.7 ps at FF | **-4.5 ps** / +6.8 ps |
+| Flat clock | insertion 516.4 ps, skew 99.7 ps, **tile 7 at -25.4 ps**, **halo window 62.6 ps** | 497.6 ps, 83.3 ps, within 18.5 ps, 37.7 ps |
+| Tile view against flat | settings +3.1 ps, clock latency +3.0 ps; **tower halo -15.9 and -14.5 ps** at SS | **+14.3** and **+12.1 ps** |
+| Copy views against sign-off | **clock latency min off by up to 188 ps** (fixed in 0a6843e, not run again) | within 0.4 ps |
+| Two copies | setup +196.2 ps, hold +115.7 ps | +203.4 / +132.6 ps |
+| Floorplan figures, four-state | pass | pass |
+
+What it fixed: the copy edge (halo and scan inputs of the tile at 515 ps,
+flat setup from -4.5 to +4.0 ps), the settings inputs and the clock latency
+of the tile's view. What it left or broke:
+
+- The copy's hold at FF misses by 1.0 ps on `xtal_valid` into
+  `u_feed/row_valid`, counted from a reference register 58.5 ps earlier
+  than that flop's clock; the closing ECO read +8.2 ps there (listed in
+  `signoff/pending`). The ECO also ended short of its setup margin (+4.4 ps
+  against 8 ps on the flow's extraction), so `make top-eco` fails.
+- The clock figures: tile 7 sits 25.4 ps from the copy's mean (25 allowed)
+  and the halo port registers spread 62.6 ps (60 allowed).
+- The tile's view reads the tower halo groups 14.5 to 15.9 ps more
+  pessimistic than flat timing at SS (10 allowed).
+- The new clock tree values of the views also went into the copy's views,
+  which then left out the tiles' own latency; commit 0a6843e restricts them
+  to the tile. That commit has not been through a clean build.
 
 ## Release 1.0
 
