@@ -157,7 +157,7 @@ and the changes below already include their fixes.
      - Flat timing reads 22.7 ps more than the tile's Liberty view on rho into tile 0 (top_route_8).
      - medium
      - ``write_timing_model`` leaves out the 5% derates (19.2 of the 22.6 ps) and takes every input at the BUFx4's slew. The views are now timed again with the derates, as tables over input slew, as the copy's are. Two groups stayed open at SS on release_1. The settings inputs' buffers sat up to 24 fF of tile wire away from their pins, and flat, the copy's wire resistance ahead of that wire slowed the edge at the buffer to 190.7 ps (tile 10, ``cfg_seed_thr[0]``), where the view's table saw the 84.6 ps at the pin: each input's port buffer now goes to its pin before repair (``pin_buffers.tcl``). The views' clock tree paths were the earliest register on its early path and the latest on its late path, which differ from the midway arrivals that flat timing counts even without derates (OpenSTA carries the two paths' slews apart): they now give the earliest and latest midway arrival. The earlier reading, that the flow's extraction made the tree 15.8 ps longer, was wrong (views on the sign-off's extraction came out identical; that session had left 29,604 drivers unannotated).
-     - flat timing's comparison of each tile port group: within 10 ps but the settings inputs (+14.9 ps) and the clock latency at SS (+12.2 ps, the same at every tile), run top_route_13; sessions on its sign-off outputs traced the two causes. Run release_1: +14.3 and +12.1 ps; the new clock tree paths on top_route_13's outputs: +2.9 ps. Run closure_1: settings inputs +3.1 ps and clock latency +3.0 ps at SS, every group within 10 ps at FF; but the tower halo groups read -15.9 ps (west_out, tile 0) and -14.5 ps (east_in, tile 9) at SS, the view more pessimistic than flat, not traced yet. The same change made the copy's views read their minimum clock latency 113 to 188 ps early (they left out the tiles' internal latency); commit 0a6843e keeps it for the tile only, and model agreement of the copy's views is to be run again
+     - flat timing's comparison of each tile port group: within 10 ps but the settings inputs (+14.9 ps) and the clock latency at SS (+12.2 ps, the same at every tile), run top_route_13; sessions on its sign-off outputs traced the two causes. Run release_1: +14.3 and +12.1 ps; the new clock tree paths on top_route_13's outputs: +2.9 ps. Run closure_1: settings inputs +3.1 ps and clock latency +3.0 ps at SS, every group within 10 ps at FF; but the tower halo groups read -15.9 ps (west_out, tile 0) and -14.5 ps (east_in, tile 9) at SS, the view more pessimistic than flat, not traced yet. The same change made the copy's views read their minimum clock latency 113 to 188 ps early (they left out the tiles' internal latency); commit 0a6843e keeps it for the tile only, and the copy's views written again on closure_1's layout agree with its sign-off (0 misses at SS and TT, FF not run again)
    * - C6
      - Flat ``clk_core`` skew 107.8 ps at SS (tile means from -20.5 to +17.9 ps around the copy's), ``pclk`` skew 124.7 ps, and six ``pclk`` registers over the clock slew limit behind a pad placed at its net's driver.
      - medium

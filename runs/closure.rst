@@ -264,3 +264,19 @@ by 0.5 ps. The two port groups of the view comparison that miss at SS
 (the view 14.5 to 15.9 ps more pessimistic than flat, on tower halo pins
 between tiles) read within 10 ps on release_1. Neither was traced in this
 session.
+
+Copy views again (commit 0a6843e), on closure_1's layout
+-------------------------------------------------------
+
+The closure_1 checkout was brought to commit 0a6843e (only the view writer
+and its Makefile line differ from 06373ed), the copy's views written again
+(``make model-views``) and the model agreement run on them against the same
+sign-off (``make model-agreement-SS model-agreement-TT model-agreement-FF
+MODEL_VIEWS=build/models/views``). This is not a clean build::
+
+  model agreement SS: 0 misses, limit 10 ps: PASS   (clocks and resets -0.0 ps)
+  model agreement TT: 0 misses, limit 10 ps: PASS
+  model agreement FF: not judged. The FF view's session was stopped before it
+  ended (its file is write_timing_model's raw output, half the size of the
+  others), so the 1,646 misses read on it say nothing of the view writer;
+  FF was not written and run again in this session.

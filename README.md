@@ -112,7 +112,7 @@ The run closure_1 is one `make signoff` on a clean clone of commit
 | Flat timing | setup +4.0 ps at SS, hold +6.7 ps at FF | **-4.5 ps** / +6.8 ps |
 | Flat clock | insertion 516.4 ps, skew 99.7 ps, **tile 7 at -25.4 ps**, **halo window 62.6 ps** | 497.6 ps, 83.3 ps, within 18.5 ps, 37.7 ps |
 | Tile view against flat | settings +3.1 ps, clock latency +3.0 ps; **tower halo -15.9 and -14.5 ps** at SS | **+14.3** and **+12.1 ps** |
-| Copy views against sign-off | **clock latency min off by up to 188 ps** (fixed in 0a6843e, not run again) | within 0.4 ps |
+| Copy views against sign-off | **clock latency min off by up to 188 ps**; views of commit 0a6843e on the same layout: within 0.4 ps at SS and TT, FF not run again | within 0.4 ps |
 | Two copies | setup +196.2 ps, hold +115.7 ps | +203.4 / +132.6 ps |
 | Floorplan figures, four-state | pass | pass |
 
@@ -131,7 +131,9 @@ of the tile's view. What it left or broke:
   pessimistic than flat timing at SS (10 allowed).
 - The new clock tree values of the views also went into the copy's views,
   which then left out the tiles' own latency; commit 0a6843e restricts them
-  to the tile. That commit has not been through a clean build.
+  to the tile, and its copy views, written again on closure_1's layout,
+  agree with sign-off (SS and TT 0 misses, FF not run again). That commit has not
+  been through a clean build.
 
 ## Release 1.0
 
