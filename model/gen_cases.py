@@ -60,6 +60,22 @@ def saturating(rows, rng, row, column, ring=True):
     shower(rows, rng, row, column, rng.randrange(860, 1001), 0.985, ring, floor=0.97)
 
 
+def exact_cluster(rows, row, column, energy):
+    """A seed whose 5x5 adds up to energy, with every other crystal below it."""
+    seed = min(energy, 1023)
+    place(rows, row, column, seed)
+    left = energy - seed
+    inner = [(drow, dcol) for drow in (-1, 0, 1) for dcol in (-1, 0, 1) if (drow, dcol) != (0, 0)]
+    outer = [(drow, dcol) for drow in range(-2, 3) for dcol in range(-2, 3) if max(abs(drow), abs(dcol)) == 2]
+    for ring, cap in ((inner, seed - 1), (outer, seed - 2)):
+        for drow, dcol in ring:
+            value = min(left, cap)
+            place(rows, row + drow, column + dcol, value)
+            left -= value
+    if left:
+        raise ValueError("no 5x5 adds up to %d" % energy)
+
+
 def random_rows(rng, ring, showers, level=6, satellites=0.15, heavy=0.08, top=901):
     rows = noise(rng, level)
     spots = []
@@ -523,7 +539,38 @@ def brem():
                 column += rng.randrange(3, 7)
         case.feed(start, rows)
         start += PACE
+    # one compare tree node a pair, three pairs a crossing
+    pairs = [compare_pair(rng, upper, lower) for upper, lower in COMPARE_NODES]
+    for first in range(0, len(pairs), 3):
+        rows = blank()
+        for index, (smaller, larger) in enumerate(pairs[first:first + 3]):
+            tile = (first + 4 * index) % (model.TILES - 1)
+            exact_cluster(rows, 4 + 7 * index, TILE_WIDTH * tile + 4, smaller)
+            exact_cluster(rows, 4 + 7 * index, TILE_WIDTH * tile + 9, larger)
+        case.feed(start, rows)
+        start += PACE
     return case
+
+
+# Top bits of the upper and lower half of each node of the 14-bit compare
+# tree. Nodes whose upper half holds only the padding bits are left out.
+COMPARE_NODES = [
+    (1, 0), (3, 2), (5, 4), (7, 6), (9, 8), (11, 10), (13, 12),
+    (3, 1), (7, 5), (11, 9),
+    (7, 3), (13, 11),
+    (13, 7),
+]
+
+
+def compare_pair(rng, upper, lower):
+    """Two 5x5 energies that differ only at upper, set in the larger, and at
+    lower, set in the smaller. A node that skipped its upper half would rank
+    the smaller one first."""
+    width = model.SUM_MAX.bit_length()
+    same = rng.randrange(1 << width) & ~((1 << upper) | (1 << lower))
+    if upper < width - 1:
+        same |= 1 << rng.randrange(upper + 1, width)
+    return same | (1 << lower), same | (1 << upper)
 
 
 def lists():
@@ -1048,7 +1095,9 @@ def tracks():
     _, arrival = case.commit(start + 60, MATCH_ALL)
     start = match_sweep(case, arrival + 20)
     _, arrival = case.commit(start + 60, CONE_ALL)
-    cone_sweep(case, arrival + 20)
+    start = cone_sweep(case, arrival + 20)
+    _, arrival = case.commit(start + 60, CONE_EDGE)
+    cone_edge(case, arrival + 20)
     return case
 
 
@@ -1116,6 +1165,30 @@ def cone_sweep(case, start):
                 rows = single_crystals(places, sweep_energies(rng, 7, turn == 3))
                 case.feed(start, rows, list(zip(offsets, words)))
                 start += PACE
+    return start
+
+
+# At a cone of 15 every bit of the phi magnitude decides that a track 16
+# columns to the west stays out.
+CONE_EDGE = Settings(16, 205, 0, 0, 15, 15, 0, 9000, 200)
+
+
+def cone_edge(case, start):
+    """Seven clusters in one column, tracks of the cone adding up to the
+    limit, and one slot a crossing just past the cone's western edge."""
+    rng = case.rng
+    for slot in range(model.TRACK_SLOTS):
+        tile = (1 + 2 * slot) % model.TILES
+        column = TILE_WIDTH * tile + rng.choice((0, 1, 3, 4))
+        places = [(row, column) for row in range(2, 22, 3)]
+        rows = single_crystals(places, sweep_energies(rng, 7, True))
+        pts = split(rng, CONE_EDGE.trk_iso, [4095] * (model.TRACK_SLOTS - 1))
+        words = [model.track_word(pt, rng.randrange(4, 15), column + rng.choice((-1, 1)) * rng.randrange(1, 16), 15)
+                 for pt in pts]
+        words.insert(slot, model.track_word(rng.randrange(1, 4096), rng.randrange(4, 15), column - 16, 15))
+        offsets = sorted(rng.sample(range(model.TRACK_WINDOW), len(words)))
+        case.feed(start, rows, list(zip(offsets, words)))
+        start += PACE
     return start
 
 

@@ -169,3 +169,100 @@ not read the sixth word of ``params.hex``. The ``protocol`` case holds no
 settings transfer, so its crossings and counts agree either way. Not run:
 gate-level simulation, mutants drawn at the tile's level, and the bench
 under Icarus.
+
+bench_4
+-------
+
+The tile's own mutant draw (``signoff run signoff/egid_tile.toml --only
+design,bench,mutants``) runs the copy's bench with the mutated tile in all
+twelve places. On closure_2's tree it caught 27 of 30 and 18 of 20 in
+control logic. Two survivors now meet new crossings, and three cannot show
+at any port while starts are at least 26 cycles apart.
+
+Compare tree
+~~~~~~~~~~~~
+
+``rtl/egid_brem.sv:181``: in one node of the prefix tree behind
+``b_over_east`` the upper half's equal flag is stuck at 1, so the node says
+greater when its lower half is greater even if its upper half is smaller.
+Lane 1 then stays a primary beside a larger eastern neighbor instead of
+joining it. The brem energies were round numbers or showers, and no pair
+was equal above such a node and split the other way inside it. The
+``brem`` case now ends with five crossings of exact pairs, five columns
+apart across a tile edge, one pair for each of the 13 nodes whose upper
+half can differ. The two energies differ only at the node's upper bit (set
+in the larger) and its lower bit (set in the smaller), and each 5x5 is
+built to that exact sum. The mutant now fails::
+
+    BENCH FAIL brem: cycle 894: crossing 26 (start 826) word 2 is 1880009a5f85, expected 1a80009a7e92
+
+Cone edge
+~~~~~~~~~
+
+``rtl/egid_track_match.sv:59``: bit 1 of ``~delta`` stuck at 1 in the phi
+cone test of entry 2 and slot 5 lowers a negative offset's magnitude by 2
+whenever that bit is set, so a track up to two columns past the western
+edge counts in the cone. No case had a track there with a cone sum at the
+limit. A new group at the end of ``tracks`` closes the match window, opens
+the cone to 15, stacks seven clusters in one column, and fills five slots
+with cone tracks whose pT adds up to exactly ``trk_iso`` (9000). The sixth
+track, in a different slot in each of six crossings, lies 16 columns west,
+where every bit of the magnitude keeps it out, so any entry that counts it
+fails isolation::
+
+    BENCH FAIL tracks: cycle 6476: crossing 171 (start 6408) word 2 is 0183e3b8c207, expected 0983e3b8c207
+
+Strobes of the crossing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Three survivors move a load or a clear of a per-crossing store, and the
+move is harmless at the 26-cycle spacing that the top enforces (it rejects
+earlier starts, and the window asserts the rule).
+
+``rtl/egid_brem.sv:405``, ``list_load`` inverted: the flop's hold path reads
+the inverted output too, so the flop toggles in every cycle after its load
+at ``row_count`` 13. ``list_end``, the only reader, comes an even number of
+cycles (22) after that load, when the inverted value equals the loaded one.
+Only a start that restarts the count a few cycles before ``list_end`` could
+change it.
+
+``rtl/egid_list.sv:81``, ``list_end`` inverted in ``open_list``: an armed
+list opens its next bank in the cycle after ``list_end`` (cycle 38) instead
+of at the next crossing's first cluster (cycle 44 or later) or its own
+``list_end``. Banks are taken in the same order. The bank cleared early
+holds the crossing before, whose last hand-off (tile 11, cycle 63) is cycle
+37 of this crossing at the closest spacing.
+
+``rtl/egid_track_match.sv:112``, ``stage1_go`` stuck at 1: the three
+matching stages run in every cycle. Their inputs (the matching copy of
+tracks, towers and rho, the settings and the match bank's entries) load
+only at ``list_end`` and hold until the next one, which comes after the
+last hand-off, so each extra pass writes the same results.
+
+A monitor bound into every tile of a scratch build of the unchanged RTL ran
+the twelve cases. It counted 8,148 list ends, every one 22 cycles after
+``row_count`` 13, no two starts closer than 26 cycles, no cycle after a
+list end whose next bank was still held for hand-off, and, at 7,900
+hand-offs, no input of the matching stages that had changed since
+``stage1_go``. The command's proof left all three undecided, and at the
+tile's own ports, which allow closer starts, they are not equivalent. The
+three stay listed as misses.
+
+The table gives the sign-off command's figures with ``--only
+design,bench,mutants``. The copy's figures before are those of closure_2's report.
+
+======================== ========================== ==========================
+Figure                   before (closure_2)         after (new crossings)
+======================== ========================== ==========================
+Tile runs passing        15 of 15                   15 of 15
+Tile mutants, all        27 of 30 (90%)             29 of 30 (96.7%)
+Tile mutants, control    18 of 20 (90%)             18 of 20 (90%)
+Copy runs passing        16 of 16                   16 of 16
+Copy mutants, all        28 of 30 (93.3%)           28 of 30 (93.3%)
+Copy mutants, control    20 of 20 (100%)            20 of 20 (100%)
+======================== ========================== ==========================
+
+Both levels drew the same mutants as before, and every copy mutant kept its
+verdict. The model's tests and its agreement check pass on the new cases.
+The monitor ran outside the testbench and is not kept. Not run: coverage,
+gate-level simulation and the bench under Icarus.

@@ -91,11 +91,13 @@ Open:
   does. The copy's ECO was changed (it missed hold by 1.0 ps on closure_1
   for this reason); the tile's was left as it is, since its layout passes
   sign-off with +4.8 and +8.5 ps.
-- Five tile-level mutants survive in the tile's sign-off (90% caught of
-  all and of control, above the limit) and have not been analysed:
-  `egid_brem.sv:405`, `egid_brem.sv:181`, `egid_track_match.sv:59`,
-  `egid_list.sv:81` and `egid_track_match.sv:112`. The copy's two
-  survivors are analysed in `runs/bench.rst`.
+- Three tile-level mutants survive in the tile's sign-off
+  (`egid_brem.sv:405`, `egid_list.sv:81`, `egid_track_match.sv:112`). Each
+  moves a per-crossing load or clear, which no port shows while crossings
+  start at least 26 cycles apart. They stay listed as misses. Two more
+  (`egid_brem.sv:181`, `egid_track_match.sv:59`) are caught by crossings
+  added to the `brem` and `tracks` cases. The analysis, and that of the
+  copy's two survivors, is in `runs/bench.rst`.
 
 ## After release 1.0
 
