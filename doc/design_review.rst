@@ -152,17 +152,17 @@ and the changes below already include their fixes.
      - The clean rebuild's tile came out of detailed routing different from tile_eco_3, and its closing ECO left hold at -7.1 ps at FF.
      - high
      - The closing ECO runs in rounds, one session each, timed on its own extraction at both corners, until setup is at least 0, hold at least +5 ps at the fast corner and no slew or capacitance miss remains, or a round gains nothing. ``make tile-eco`` fails when the margins are short.
-     - clean builds tile_clean_a and tile_clean_b: the same routed and mended layout byte for byte, margins met on the flow's extraction, sign-off setup -2.2 ps on 3 endpoints (hold passes); the ECO now keeps +8 ps of setup. Run release_1 (clean make signoff): four ECO rounds to the margins, sign-off setup +3.0 ps and hold +10.1 ps; run clean_2 (515 ps halo inputs): one hold path (-10.5 ps) that no round mended, for want of setup room for two small buffers; the ECO now may take one HB2xp67 and mends hold to its target plus 3 ps. Run closure_1: one ECO round to the margins (35 hold buffers), sign-off setup +4.8 ps and hold +8.5 ps; its stages up to the ECO repeat clean_2's to the picosecond
+     - clean builds tile_clean_a and tile_clean_b: the same routed and mended layout byte for byte, margins met on the flow's extraction, sign-off setup -2.2 ps on 3 endpoints (hold passes); the ECO now keeps +8 ps of setup. Run release_1 (clean make signoff): four ECO rounds to the margins, sign-off setup +3.0 ps and hold +10.1 ps; run clean_2 (515 ps halo inputs): one hold path (-10.5 ps) that no round mended, for want of setup room for two small buffers; the ECO now may take one HB2xp67 and mends hold to its target plus 3 ps. Run closure_1: one ECO round to the margins (35 hold buffers), sign-off setup +4.8 ps and hold +8.5 ps; its stages up to the ECO repeat clean_2's to the picosecond; runs closure_3 and closure_4 (clean builds of 9ff48ef and 77e328a, the same flow inputs at NUM_CORES 8): the tile's mended database the same byte for byte, and its SS view the same file as closure_2's; both builds SIGNOFF PASS at both levels. The copy's layout differed between the two from global placement on, not traced, and both pass
    * - C5
      - Flat timing reads 22.7 ps more than the tile's Liberty view on rho into tile 0 (top_route_8).
      - medium
      - ``write_timing_model`` leaves out the 5% derates (19.2 of the 22.6 ps) and takes every input at the BUFx4's slew. The views are now timed again with the derates, as tables over input slew, as the copy's are. Two groups stayed open at SS on release_1. The settings inputs' buffers sat up to 24 fF of tile wire away from their pins, and flat, the copy's wire resistance ahead of that wire slowed the edge at the buffer to 190.7 ps (tile 10, ``cfg_seed_thr[0]``), where the view's table saw the 84.6 ps at the pin: each input's port buffer now goes to its pin before repair (``pin_buffers.tcl``). The views' clock tree paths were the earliest register on its early path and the latest on its late path, which differ from the midway arrivals that flat timing counts even without derates (OpenSTA carries the two paths' slews apart): they now give the earliest and latest midway arrival. The earlier reading, that the flow's extraction made the tree 15.8 ps longer, was wrong (views on the sign-off's extraction came out identical; that session had left 29,604 drivers unannotated).
-     - flat timing's comparison of each tile port group: within 10 ps but the settings inputs (+14.9 ps) and the clock latency at SS (+12.2 ps, the same at every tile), run top_route_13; sessions on its sign-off outputs traced the two causes. Run release_1: +14.3 and +12.1 ps; the new clock tree paths on top_route_13's outputs: +2.9 ps. Run closure_1: settings inputs +3.1 ps and clock latency +3.0 ps at SS, every group within 10 ps at FF; but the tower halo groups read -15.9 ps (west_out, tile 0) and -14.5 ps (east_in, tile 9) at SS, the view more pessimistic than flat, not traced yet. The same change made the copy's views read their minimum clock latency 113 to 188 ps early (they left out the tiles' internal latency); commit 0a6843e keeps it for the tile only, and the copy's views written again on closure_1's layout agree with its sign-off (0 misses at SS, TT and FF). The tower halo groups came from flat timing, which dropped the coupling capacitors on the tiles' pin nodes when it read the tile's SPEF into each instance; it now keeps them (``-keep_capacitive_coupling``), and on closure_1's files the two groups read -8.7 and +2.7 ps at SS. Run closure_2: every group within 10 ps at SS and FF (west_out -8.2 ps at SS), and the copy's views agree with its sign-off at SS, TT and FF (0 misses)
+     - flat timing's comparison of each tile port group: within 10 ps but the settings inputs (+14.9 ps) and the clock latency at SS (+12.2 ps, the same at every tile), run top_route_13; sessions on its sign-off outputs traced the two causes. Run release_1: +14.3 and +12.1 ps; the new clock tree paths on top_route_13's outputs: +2.9 ps. Run closure_1: settings inputs +3.1 ps and clock latency +3.0 ps at SS, every group within 10 ps at FF; but the tower halo groups read -15.9 ps (west_out, tile 0) and -14.5 ps (east_in, tile 9) at SS, the view more pessimistic than flat, not traced yet. The same change made the copy's views read their minimum clock latency 113 to 188 ps early (they left out the tiles' internal latency); commit 0a6843e keeps it for the tile only, and the copy's views written again on closure_1's layout agree with its sign-off (0 misses at SS, TT and FF). The tower halo groups came from flat timing, which dropped the coupling capacitors on the tiles' pin nodes when it read the tile's SPEF into each instance; it now keeps them (``-keep_capacitive_coupling``), and on closure_1's files the two groups read -8.7 and +2.7 ps at SS. Run closure_2: every group within 10 ps at SS and FF (west_out -8.2 ps at SS), and the copy's views agree with its sign-off at SS, TT and FF (0 misses); run closure_4: the same figures
    * - C6
      - Flat ``clk_core`` skew 107.8 ps at SS (tile means from -20.5 to +17.9 ps around the copy's), ``pclk`` skew 124.7 ps, and six ``pclk`` registers over the clock slew limit behind a pad placed at its net's driver.
      - medium
      - The tile pins are padded again on the global routes before the register taps, and ``pclk``'s pads go among their loads.
-     - run top_route_10, flat: clk_core skew 82.5 ps at SS and 56.3 ps at FF, pclk 54.9 ps, tile means within 14.3 ps, clock-pin slew 38.2 ps at TT (the tile pins are still padded only on the estimated wires); run release_1: skew 83.3 ps at SS, tile means within 18.5 ps; run closure_1: skew 99.7 ps at SS, tile 7 at -25.4 ps from the copy mean and the halo port window 62.6 ps, both over their limits. The trunk had routed on M4 and in part M2 where the tree step estimated M6, and the west half was clocked 26 ps after the east half; the clock nets above the register taps now route on M6 and M7. Trial clk_trial_1 on closure_1's tree: tile means within 11.1 ps, window 59.0 ps, skew 78.6 ps at SS. Run closure_2: skew 78.4 ps, tile means -10.8 to +11.1 ps and the halo window 58.8 ps at SS, all within their limits; the window keeps 1.2 ps, since tile 0 is clocked 16.5 ps after tile 11
+     - run top_route_10, flat: clk_core skew 82.5 ps at SS and 56.3 ps at FF, pclk 54.9 ps, tile means within 14.3 ps, clock-pin slew 38.2 ps at TT (the tile pins are still padded only on the estimated wires); run release_1: skew 83.3 ps at SS, tile means within 18.5 ps; run closure_1: skew 99.7 ps at SS, tile 7 at -25.4 ps from the copy mean and the halo port window 62.6 ps, both over their limits. The trunk had routed on M4 and in part M2 where the tree step estimated M6, and the west half was clocked 26 ps after the east half; the clock nets above the register taps now route on M6 and M7. Trial clk_trial_1 on closure_1's tree: tile means within 11.1 ps, window 59.0 ps, skew 78.6 ps at SS. Run closure_2: skew 78.4 ps, tile means -10.8 to +11.1 ps and the halo window 58.8 ps at SS, all within their limits; the window keeps 1.2 ps, since tile 0 is clocked 16.5 ps after tile 11; run closure_4: the same figures (closure_3: skew 77.0 ps, window 57.4 ps)
    * - C7
      - Five links of the ``pclk`` scan chain reach 372 ps of slew at SS. The chain is one band along the whole north strip, and its snake ordered each half by y, so that consecutive links went back and forth in x.
      - medium
@@ -172,7 +172,7 @@ and the changes below already include their fixes.
      - The top's closing ECO (top_eco_3) rerouted 1,103 nets in the north strip and lost 273 ps.
      - medium
      - ``make top-eco`` works in rounds on the routed top: slow nets' drivers are sized, a buffer goes in only where sizing can't reach, setup is repaired by sizing, hold buffers go in only under the target, unchanged cells stay locked, and only the nets whose pins changed are routed again. A round that stops on a pin without access point (DRT-1231) runs again with those cells' nets routed again.
-     - trial on top_route_10: -52.2 to +8.3 ps in one round, 80 nets; run top_route_13: 9 drivers sized, 4 buffers and one hold buffer added, 52 nets routed again, sign-off setup +12.0 ps and hold +8.3 ps; run closure_1: four rounds, margins short (setup +4.4 ps on the view's check at tile 11's east_in_sat[19], which sizing can't reach), and sign-off hold -1.0 ps at FF on xtal_valid into u_feed/row_valid, counted from a reference register 58.5 ps earlier than the flop's clock, where the ECO read +8.2 ps. The ECO had read the SDC before its extraction and so picked another reference register (11 ps later at FF); it now reads the SPEF first. Trial eco_trial_3 on closure_1's routed top: margins met in three rounds, sign-off setup +18.0 ps and hold +8.2 ps. Run closure_2: margins met in two rounds, sign-off setup +26.8 ps and hold +12.8 ps
+     - trial on top_route_10: -52.2 to +8.3 ps in one round, 80 nets; run top_route_13: 9 drivers sized, 4 buffers and one hold buffer added, 52 nets routed again, sign-off setup +12.0 ps and hold +8.3 ps; run closure_1: four rounds, margins short (setup +4.4 ps on the view's check at tile 11's east_in_sat[19], which sizing can't reach), and sign-off hold -1.0 ps at FF on xtal_valid into u_feed/row_valid, counted from a reference register 58.5 ps earlier than the flop's clock, where the ECO read +8.2 ps. The ECO had read the SDC before its extraction and so picked another reference register (11 ps later at FF); it now reads the SPEF first. Trial eco_trial_3 on closure_1's routed top: margins met in three rounds, sign-off setup +18.0 ps and hold +8.2 ps. Run closure_2: margins met in two rounds, sign-off setup +26.8 ps and hold +12.8 ps; run closure_4: the same, SIGNOFF PASS (closure_3: +25.8 and +12.9 ps, SIGNOFF PASS)
    * - C9
      - Each tile chain changes clock-gate group 170 to 240 times, and about 2,800 hold buffers sit on shift paths.
      - low

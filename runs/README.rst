@@ -66,6 +66,10 @@ clk_trial_1               top     route       +25.1        0         +12.8     0
 closure_2 (tile)          tile    sign-off    +4.8         0         +8.5      0      0        62.1% 35,085      clean make signoff of 978f69b
 closure_2 (copy)          top     sign-off    +26.8        0         +12.8     0      0        n/a   17,253 own  same run; gatesim, pending row, record
 signoff_2 (copy)          top     sign-off    +26.8        0         +12.8     0      0        n/a   17,253 own  sign-off at 5bb93d6 on closure_2
+closure_3 (tile)          tile    sign-off    +4.8         0         +8.5      0      0        62.1% 35,085      clean make signoff of 9ff48ef
+closure_3 (copy)          top     sign-off    +25.8        0         +12.9     0      0        n/a   17,253 own  same run; SIGNOFF PASS, own checks pass
+closure_4 (tile)          tile    sign-off    +4.8         0         +8.5      0      0        62.1% 35,085      clean make signoff of 77e328a
+closure_4 (copy)          top     sign-off    +26.8        0         +12.8     0      0        n/a   17,253 own  same run; signed off
 ========================= ======= =========== ============ ========= ========= ====== ======== ===== =========== ===============================
 
 Rows marked (ext) read the flow's own extraction of the routed layout, not
@@ -78,6 +82,7 @@ The two release_1 rows are the clean build of release 1.0, recorded in
 release.rst, from which runs/signoff.csv was last written. The clean_2,
 eco_trial_2 and closure_1 rows are recorded in closure.rst, the
 eco_trial_3, clk_trial_1, closure_2 and signoff_2 rows in closure_2.rst
-(the two trials' slack columns are sign-off's timing check alone).
+(the two trials' slack columns are sign-off's timing check alone), and
+the closure_3 and closure_4 rows in closure_3.rst.
 runs/signoff.csv holds release_1's figures but for the copy's slack,
 which closure_2 renewed.

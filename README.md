@@ -7,52 +7,44 @@ copy covers 20 eta by 60 phi crystals with twelve identical hardened tiles
 (`egid`: APB registers, crossing timing, track distribution, rho and the
 candidate output). Six copies abut in phi on the trigger die.
 
-Release 1.0 comes from one `make signoff` on a clean clone of commit
-6aed676 (run release_1, record in `runs/release.rst`); flat timing failed
-there, so it was not signed off. The latest clean build is closure_2, one
-`make signoff` of commit 978f69b (record in `runs/closure_2.rst`). Its
-tile ends SIGNOFF PASS and every own check passes: flat timing, the clock
-figures, the tile's view against flat timing, the copy's views against
-sign-off, two abutted copies, the floorplan figures, scan shift and the
-four-state runs. The copy's sign-off failed on three items outside the
-layout: a pending row for a miss that was gone, an assertion in the
-tiles' RTL that switched on before the reset had reached the tile, and
-the record's setup figure, which the new clock trunk moved by 22.7 ps.
-Commits 140ad7a and 5bb93d6 mend the three, and both levels' sign-off run
-again on closure_2's layouts (run signoff_2, the copy's at 5bb93d6) ends
-SIGNOFF PASS. That is not yet one clean `make signoff` of one commit, so
-**the design is not signed off** until such a run of the current commit
-passes (section After release 1.0). The table below is closure_2's where
-it names that run.
+The design is signed off on run closure_4, one `make signoff` on a clean
+clone of commit 77e328a (record in `runs/closure_3.rst`). Both levels end
+SIGNOFF PASS in the sign-off command (the tile with 27 checks passed, the
+copy with 29), and every own check passes: flat timing in both modes at
+SS and FF, the clock figures, the tile's view against flat timing, the
+copy's views against sign-off, two abutted copies, the floorplan figures,
+scan shift and the four-state runs. A second clean build of commit 9ff48ef
+(closure_3), whose flow inputs are the same, passes as well. The table
+below is closure_4's where it names that run.
 
-<img src="runs/egid_tile_route.png" alt="routed tile, run closure_2" width="60" align="right">
+<img src="runs/egid_tile_route.png" alt="routed tile, run closure_4" width="60" align="right">
 
-![routed copy, run closure_2](runs/egid_route.png)
+![routed copy, run closure_4](runs/egid_route.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 943 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +4.8 ps, hold +8.5 ps | closure_2 |
-| Tile cells | about 26,000 | 31,467 synthesized at TRACK_SLOTS = 6; 35,085 placed | closure_2 |
-| Top's own cells | about 15,000 | 11,775 synthesized, 17,253 placed, besides the 12 tiles; 363,295 synthesized at both levels | closure_2 |
-| Tile utilization | 62% | 62.1% routed (cells and taps over 7,882 um2) | closure_2 |
-| Outline | about 4:1, at most 109,000 um2 | 645.12 by 168.96 um, 3.82:1, 108,999.5 um2 | closure_2 |
-| Channels | at most 8 um | 4 um | closure_2 |
-| SLVT share | at most 35% | 19.7% of the tile's cells, 20.0% of the top's own, 19.7% of the copy's | closure_2 |
-| Tile clock | insertion and skew inside the tile's budget | port registers 27.7 ps from the mean at SS, clock-pin slew 35.1 ps at TT | closure_2 |
-| Static IR drop, tile | 0.8% of the 3% | 0.29% | closure_2 |
-| Tile power | none | 4.06 mW at the workload | closure_2 |
+| Clock, tile | 943 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +4.8 ps, hold +8.5 ps | closure_4 |
+| Tile cells | about 26,000 | 31,467 synthesized at TRACK_SLOTS = 6; 35,085 placed | closure_4 |
+| Top's own cells | about 15,000 | 11,775 synthesized, 17,253 placed, besides the 12 tiles; 363,295 synthesized at both levels | closure_4 |
+| Tile utilization | 62% | 62.1% routed (cells and taps over 7,882 um2) | closure_4 |
+| Outline | about 4:1, at most 109,000 um2 | 645.12 by 168.96 um, 3.82:1, 108,999.5 um2 | closure_4 |
+| Channels | at most 8 um | 4 um | closure_4 |
+| SLVT share | at most 35% | 19.7% of the tile's cells, 20.0% of the top's own, 19.7% of the copy's | closure_4 |
+| Tile clock | insertion and skew inside the tile's budget | port registers 27.7 ps from the mean at SS, clock-pin slew 35.1 ps at TT | closure_4 |
+| Static IR drop, tile | 0.8% of the 3% | 0.29% | closure_4 |
+| Tile power | none | 4.06 mW at the workload | closure_4 |
 | Latency | at most 74 cycles | 66 cycles, every crossing of every run | bench, all twelve runs |
 | Crossing interval | 26 cycles | 26 cycles over 110 crossings | bench `workload` |
-| Mutants, copy | 85% all, 70% control | 93.3% and 100%; tile 90% and 90% | release_1; closure_2 |
-| Coverage, copy | 90% lines and branches | 100% and 99.6% | release_1 |
-| Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 437.8 ps, 78.4 ps (every tile's mean within 11.1 ps of the copy's; pclk 49.9 ps), 58.8 ps, at SS | closure_2 |
-| Clock, copy | 943 ps | sign-off: setup +26.8 ps at SS, hold +12.8 ps at FF; flat: setup +13.8 ps at SS, hold +9.4 ps at FF | closure_2 |
-| Copy clock tree | port skew 47.15 ps, clock-pin slew 60 ps | 33.8 ps, 48.6 ps | closure_2 |
-| Copy power | none | 55.8 mW at the workload | closure_2 |
-| Static IR drop, top | 2.2% of the 3% | 1.09% (worst rail) | closure_2 |
-| Tile view against flat timing | 10 ps at every tile pin | within 10 ps at SS and FF (worst west_out -8.2 ps at SS) | closure_2 |
-| Copy views against sign-off | 10 ps at every port | 0 misses at SS, TT and FF, both modes | closure_2 |
-| Two abutted copies | setup and hold | setup +196.9 ps at SS, hold +128.5 ps at FF | closure_2 |
+| Mutants, copy | 85% all, 70% control | 93.3% and 100%; tile 96.7% and 90% | closure_4 |
+| Coverage, copy | 90% lines and branches | 100% and 99.6% | closure_4 |
+| Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 437.8 ps, 78.4 ps (every tile's mean within 11.1 ps of the copy's; pclk 49.9 ps), 58.8 ps, at SS | closure_4 |
+| Clock, copy | 943 ps | sign-off: setup +26.8 ps at SS, hold +12.8 ps at FF; flat: setup +13.8 ps at SS, hold +9.4 ps at FF | closure_4 |
+| Copy clock tree | port skew 47.15 ps, clock-pin slew 60 ps | 33.8 ps, 48.6 ps | closure_4 |
+| Copy power | none | 55.8 mW at the workload | closure_4 |
+| Static IR drop, top | 2.2% of the 3% | 1.09% (worst rail) | closure_4 |
+| Tile view against flat timing | 10 ps at every tile pin | within 10 ps at SS and FF (worst west_out -8.2 ps at SS) | closure_4 |
+| Copy views against sign-off | 10 ps at every port | 0 misses at SS, TT and FF, both modes | closure_4 |
+| Two abutted copies | setup and hold | setup +196.9 ps at SS, hold +128.5 ps at FF | closure_4 |
 
 Each figure names its run in the run table in `runs/`.
 
@@ -66,20 +58,15 @@ the top's units through 17 registered copies, and the registers that drive
 the crossing strobes, the track broadcast and the applied settings stand
 once beside each tile pair. The copy is 645.12 by 168.96 um.
 
-Closed on closure_2 and the sign-off run again at 5bb93d6: the tile and
-the copy each end SIGNOFF PASS in the sign-off command; flat setup and
-hold in both modes, the clock figures, the tile's view against flat
-timing, the copy's views against its sign-off, two abutted copies, the
-floorplan figures, scan shift through all nine chains of the copy and
-eight of the tile, and the four-state runs pass. Both closing ECOs met
-their margins.
+Closed on closure_4: the tile and the copy each end SIGNOFF PASS in the
+sign-off command; flat setup and hold in both modes, the clock figures,
+the tile's view against flat timing, the copy's views against its
+sign-off, two abutted copies, the floorplan figures, scan shift through
+all nine chains of the copy and eight of the tile, and the four-state runs
+pass. Both closing ECOs met their margins. signoff/pending is empty.
 
-Open:
+Open and noticed:
 
-- One clean `make signoff` of the current commit. closure_2 built commit
-  978f69b, and the two commits after it change only a simulation-only
-  block of the RTL, a pending row and the record, so its layouts stand,
-  but they have not been through a clean run of their own.
 - The halo port register window at SS is 58.8 ps against 60 ps. The tile
   spans 42.4 ps between its west and east port registers, and tile 0 is
   clocked 16.5 ps after tile 11, just under the 15.5 ps step at which the
@@ -98,10 +85,16 @@ Open:
   (`egid_brem.sv:181`, `egid_track_match.sv:59`) are caught by crossings
   added to the `brem` and `tracks` cases. The analysis, and that of the
   copy's two survivors, is in `runs/bench.rst`.
+- The copy's layout did not repeat between the two clean builds of
+  closure_3 and closure_4: it differs from global placement on, although
+  the logs give the same numbers and the global routes are the same. Both
+  pass. The tile repeats byte for byte (`runs/closure_3.rst`).
 
 ## After release 1.0
 
-Two clean builds followed release 1.0. closure_1 (commit 06373ed, record
+Four clean builds followed release 1.0. closure_3 and closure_4 repeat
+closure_2's flow with the fixes listed at the end of this section, and
+both pass (record in `runs/closure_3.rst`). closure_1 (commit 06373ed, record
 in `runs/closure.rst`) fixed the copy edge and the tile view's settings
 and clock latency groups, and left one copy hold miss and three own-check
 failures. closure_2 (commit 978f69b, record in `runs/closure_2.rst`) is one
