@@ -82,9 +82,14 @@ differ, so some placed cells stand elsewhere. We have not traced it. Both
 builds pass, which is what the closing ECO is for. The tile and the copy
 both signed off in each build.
 
-Not run
--------
+Hand-off
+--------
 
-The hand-off targets (``make handoff``, ``handoff-sdc-check``,
-``edge-pins``) were not run on these builds. The layout pictures in runs/
-come from closure_4 (``make images``).
+On closure_4's build, ``make handoff``, ``make handoff-sdc-check`` and
+``make edge-pins`` pass (the manifest names commit 77e328a and both
+sign-off verdicts PASS, every SDC of each mode and corner passes its
+check, and the 232 edge pins stand in 116 pairs at equal offsets, and the
+edge pin table that the target writes came out unchanged). The
+layout pictures in runs/ come from closure_4 (``make images``).
+
+Not run: the hand-off on closure_3.

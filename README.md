@@ -135,6 +135,13 @@ started with a random reset pulse of two cycles in tile 6) and removes the
 stale pending row, and commit 5bb93d6 renews the copy's slack figures in
 `runs/signoff.csv` from closure_2's layout.
 
+## Hand-off of closure_4
+
+`make handoff`, `make handoff-sdc-check` and `make edge-pins` pass on
+closure_4's build, and its manifest names commit 77e328a with both
+sign-off verdicts PASS. It holds the same files as release 1.0 below, and
+is rebuilt the same way from a clean checkout of that commit.
+
 ## Release 1.0
 
 Release 1.0 is the content of `build/handoff` after `make signoff` and
