@@ -9,11 +9,12 @@ covers 360 crystal columns of a 20-row band in eta. Neighboring copies
 exchange their halo across the shared edge in the same cycle, as the tiles
 inside a copy do.
 
-The figures in these notes come from run release_1, the clean build of
-release 1.0 at commit 6aed676, unless another run is named. Both levels end
-SIGNOFF PASS in the sign-off command, but flat timing across both levels
-misses setup at SS by 4.5 ps, so the design is not signed off (section What
-was not checked).
+The design is signed off on run closure_4, a clean build of commit
+77e328a: both levels end SIGNOFF PASS in the sign-off command, and flat
+timing across both levels, the clock figures, the views' agreement with
+sign-off and two abutted copies pass. Its outline, pins and ports are
+those of release 1.0 (run release_1, commit 6aed676). The figures in these
+notes come from release_1 unless another run is named.
 
 Placement and abutment
 ----------------------
@@ -320,13 +321,14 @@ What was not checked
 
 * No silicon exists. ASAP7 is a predictive PDK, and every figure here comes
   from the flow and the sign-off command.
-* The design is not signed off. Both levels end SIGNOFF PASS, but flat
-  timing of both levels misses setup at SS by 4.5 ps on ``west_in_sat[18]``
-  into tile 0, where the sign-off command, which times the tiles by their
-  views, reads +4.1 ps. Inside the copy, the tile's views also disagree
-  with flat timing at SS by 14.3 ps on the settings inputs and 12.1 ps on
-  the clock latency, against 10 ps. The copy's own views agree with its
-  sign-off within 0.4 ps.
+* On release_1, flat timing of both levels missed setup at SS by 4.5 ps
+  on ``west_in_sat[18]`` into tile 0, and the tile's views disagreed with
+  flat timing at SS by 14.3 ps on the settings inputs and 12.1 ps on the
+  clock latency. On closure_4, flat setup is +13.8 ps at SS and hold
+  +9.4 ps at FF, every tile port group agrees with flat timing within
+  10 ps (worst ``west_out`` at -8.2 ps), and the copy's views agree with its
+  sign-off at SS, TT and FF. The halo port register window keeps 1.2 ps
+  (58.8 of 60 ps at SS).
 * The sign-off DRC runs 258 rules of the kit's deck with no violation. Its
   135,881 markers fall in the classes of error that stock ASAP7 blocks
   also show.
