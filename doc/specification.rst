@@ -50,7 +50,8 @@ Reset copy                       Level Resets
 ``u_tracks_copy``                4     ``u_tracks``
 ``u_rho_copy``                   4     the published rho in ``u_rho``
 ``u_output_copy``                4     ``u_output``
-``u_config_copy``                4     the core side of ``u_config``
+``u_config_copy``                4     the core side of ``u_config``, apart from
+                                       the snapshot handshake
 ``gen_status[i].u_copy`` (four)  4     status counter i with its clock gates
 ================================ ===== =============================================
 
@@ -65,7 +66,7 @@ The repeaters carry the reset rho to every tile pin within seven cycles of
 Core reset alone (``rst_core_n`` low for at least 8 ``clk_core`` cycles):
 
 * every core register returns to its reset value, including the status
-  counters, the tiles' local copies of the settings (which take the
+  counters (the snapshot handshake keeps its state, see Status counters), the tiles' local copies of the settings (which take the
   defaults of the register table), the previous-crossing rho (0) and the
   track store;
 * the feed, track and halo inputs are ignored, the halo outputs carry zeros,
@@ -386,6 +387,15 @@ all four over a four-phase handshake, again and again, and reads return the
 latest snapshot. Segment ``i`` of the snapshot is copied ``i`` cycles after
 segment 0, after its carries have settled, so the snapshot is the exact
 count of one cycle.
+
+A core reset stops a copy that has not been acknowledged, but it leaves the
+request synchronizer and ``snapshot_ack`` alone. An acknowledge that the
+``pclk`` side may already have seen therefore stays up, and no segment
+changes, until that side has loaded the snapshot and dropped its request.
+A read that completes before, during or after a core reset of any length
+returns the snapshot taken before the reset or one taken after it, each
+register whole. ``presetn`` clears the request and the acknowledge follows
+it down, so this part of the handshake has no reset of its own.
 
 Tile interface
 --------------

@@ -41,6 +41,9 @@ OP_APB_RESET = 4
 OP_READ_ERROR = 5
 OP_WRITE_ERROR = 6
 OP_END = 7
+OP_STRAY_INPUTS = 8
+OP_READ_EITHER = 9
+OP_OR_VALUE = 10
 
 ADDR_ID = 0x000
 ADDR_CTRL = 0x004
@@ -545,7 +548,7 @@ class Result:
         self.apb_done_cycle = 0
 
 
-APB_OPS = (OP_WRITE, OP_READ, OP_READ_ERROR, OP_WRITE_ERROR)
+APB_OPS = (OP_WRITE, OP_READ, OP_READ_ERROR, OP_WRITE_ERROR, OP_READ_EITHER)
 READABLE = (ADDR_ID, ADDR_CTRL, ADDR_SEED, ADDR_MATCH, ADDR_ISO) + tuple(COUNTER_NAMES)
 WRITABLE = (ADDR_CTRL, ADDR_SEED, ADDR_MATCH, ADDR_ISO)
 
@@ -560,6 +563,24 @@ def run(stim, events, halo_mode, period_ps=943, strict=True, fill_reads=True):
     ring = halo_mode == HALO_RING
     result = Result()
     problems = []
+
+    # rows and tracks outside every crossing, given as a count of cycles
+    stim = list(stim)
+    for event in events:
+        if event.op != OP_STRAY_INPUTS:
+            continue
+        for cycle in range(event.cycle, event.cycle + event.data):
+            line = stim[cycle]
+            stim[cycle] = Cycle(1, line.start, 1, line.trk_data, line.row)
+
+    # reads that may return the snapshot before or after a core reset
+    either_values = {}
+    for index, event in enumerate(events):
+        if event.op == OP_READ_EITHER:
+            if index + 1 >= len(events) or events[index + 1].op != OP_OR_VALUE:
+                problems.append("read of either value at %d without its second value" % event.cycle)
+                continue
+            either_values[id(event)] = (event.data, events[index + 1].data)
 
     core_resets = [(event.cycle, event.cycle + event.data) for event in events if event.op == OP_CORE_RESET]
     apb_resets = []
@@ -624,6 +645,7 @@ def run(stim, events, halo_mode, period_ps=943, strict=True, fill_reads=True):
         return time + TRANSFER_PCLK * PCLK_HALF
 
     counter_reads = []
+    either_reads = []
     for time, _, _, item in timeline:
         if waiting is not None and channel_free <= time:
             kind, made = waiting
@@ -663,8 +685,10 @@ def run(stim, events, halo_mode, period_ps=943, strict=True, fill_reads=True):
                     channel_free = send(time, committed, "commit", time)
             continue
         legal = event.addr in READABLE
-        if legal != (event.op == OP_READ):
+        if legal != (event.op in (OP_READ, OP_READ_EITHER)):
             problems.append("read of 0x%03x with op %d" % (event.addr, event.op))
+        if event.op == OP_READ_EITHER:
+            either_reads.append(event)
         if event.op != OP_READ:
             continue
         if event.addr == ADDR_ID:
@@ -735,7 +759,23 @@ def run(stim, events, halo_mode, period_ps=943, strict=True, fill_reads=True):
         record["detail"] = detail
         previous_sum = plain
 
+    # counters as a read finds them, read when it completes
+    read_cycles = {}
+    for time, event in counter_reads:
+        read_cycles.setdefault(clocks.core_at_or_after(time), []).append(event)
+    counted_at_read = {}
+
+    # The count when a read of either value completes must be one of them.
+    for event in either_reads:
+        cycle = clocks.core_at_or_after(clocks.pclk_time(event.complete_edge))
+        read_cycles.setdefault(cycle, []).append(event)
+
     for cycle in range(length):
+        for event in read_cycles.get(cycle, ()):
+            counted_at_read[id(event)] = (counters[COUNTER_NAMES[event.addr]], last_counted)
+            if id(event) in either_values and counters[COUNTER_NAMES[event.addr]] not in either_values[id(event)]:
+                problems.append("read of either value at %d: the count %d is neither of %r"
+                                % (cycle, counters[COUNTER_NAMES[event.addr]], either_values[id(event)]))
         if cycle in reset_at:
             release = reset_at[cycle]
             for record in crossings:
@@ -879,11 +919,12 @@ def run(stim, events, halo_mode, period_ps=943, strict=True, fill_reads=True):
     # counters and their reads
     for time, event in counter_reads:
         cycle = clocks.core_at_or_after(time)
-        if cycle < last_counted + 150:
-            problems.append("counter read at %d too close to the last event at %d" % (cycle, last_counted))
-        if any(release + 4 > cycle - 150 for _, release in core_resets):
+        # a read after the last cycle of the stimulus finds the final counts
+        value, counted = counted_at_read.get(id(event), (counters[COUNTER_NAMES[event.addr]], last_counted))
+        if cycle < counted + 150:
+            problems.append("counter read at %d too close to the last event at %d" % (cycle, counted))
+        if any(assert_cycle <= cycle and release + 4 > cycle - 150 for assert_cycle, release in core_resets):
             problems.append("counter read too close to a core reset")
-        value = counters[COUNTER_NAMES[event.addr]]
         if event.data is None or fill_reads:
             event.data = value
         elif event.data != value:
@@ -930,6 +971,8 @@ def check_case(folder):
     params, stim, events, expect = load_case(folder)
     if params[1] != len(stim) or params[2] != len(events) or params[3] != len(expect):
         raise AssertionError("%s: counts in params.hex do not match the files" % folder)
+    end = max(event.cycle for event in events if event.op == OP_END)
+    stim = stim + [Cycle() for _ in range(end + 1 - len(stim))]
     result = run(stim, events, params[0], fill_reads=False)
     if result.crossings != expect:
         raise AssertionError("%s: model disagrees with expect.hex" % folder)

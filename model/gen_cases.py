@@ -282,6 +282,10 @@ class Case:
         self.events.append(Event(cycle, model.OP_CORE_RESET, 0, length))
         return cycle + length
 
+    def stray_inputs(self, cycle, length):
+        self.events.append(Event(cycle, model.OP_STRAY_INPUTS, 0, length))
+        return cycle + length
+
     def apb_reset(self, cycle, length=4):
         self.events.append(Event(cycle, model.OP_APB_RESET, 0, length))
         first = self.clocks.pclk_at_or_after(self.clocks.core_time(cycle))
@@ -297,7 +301,10 @@ class Case:
         return self.clocks.core_at_or_after(send + model.PCLK_HALF + 8 * self.clocks.period)
 
     def last_activity(self):
-        return max(cycle for cycle, line in self.lines.items() if line.valid or line.trk_valid or line.start)
+        lines = max(cycle for cycle, line in self.lines.items() if line.valid or line.trk_valid or line.start)
+        others = [event.cycle + event.data for event in self.events
+                  if event.op in (model.OP_STRAY_INPUTS, model.OP_CORE_RESET)]
+        return max([lines] + others)
 
     def finish(self, out=CASES):
         reads_at = max(self.last_activity() + 250, self.apb_idle() + 20, self.starts[-1] + 100)
@@ -309,9 +316,10 @@ class Case:
         self.events.append(Event(end, model.OP_END))
         self.events.sort(key=lambda event: event.cycle)
 
-        length = end + 1
-        stim = [self.lines.get(cycle) or Cycle() for cycle in range(length)]
+        stim = [self.lines.get(cycle) or Cycle() for cycle in range(end + 1)]
         result = model.run(stim, self.events, self.halo, period_ps=self.clocks.period)
+        # the bench drives quiet inputs after the last line
+        length = max(self.lines) + 1
         if result.apb_done_cycle >= end:
             raise RuntimeError("%s: APB still busy at the end" % self.name)
         for check in self.checks:
@@ -322,7 +330,7 @@ class Case:
         params = [self.halo, length, len(self.events), len(result.crossings), int(self.workload), self.clocks.period]
         files = {
             "params.hex": ["%08x" % value for value in params],
-            "stim.hex": ["%0159x" % line.encode() for line in stim],
+            "stim.hex": ["%0159x" % line.encode() for line in stim[:length]],
             "events.hex": ["%020x" % event.encode() for event in self.events],
             "expect.hex": [],
         }
@@ -338,7 +346,7 @@ class Case:
             with open(path, "w") as handle:
                 handle.write("".join(line + "\n" for line in lines))
             sizes[name] = os.path.getsize(path)
-        return summarize(self, result, sizes, length)
+        return summarize(self, result, sizes, end + 1)
 
 
 def summarize(case, result, sizes, length):
@@ -975,6 +983,52 @@ def reset_sweep(case, cycle):
                 raise RuntimeError("core_reset: no towers for the crossing at %d" % start)
 
 
+# The first snapshot request after presetn rises about 40 ns after the pclk
+# edge that ends presetn, and the next one 60 ns later.
+SNAPSHOT_FIRST_PS = 34000
+SNAPSHOT_LAST_PS = 98000
+SNAPSHOT_STEP_PS = 320
+
+
+def snapshot_sweep(case, cycle):
+    """Core resets of the minimum length at every phase of one status
+    snapshot handshake. presetn starts the handshake afresh at a known pclk
+    edge, and the core reset follows that edge by an offset that grows in
+    steps of a fraction of a core period. Both counters that we read hold two
+    non-zero bytes before the reset and 0 after it, and every read must
+    return one or the other whole."""
+    # counters at 0 to begin with
+    cycle = case.core_reset(cycle, 8) + 20
+    trials = 0
+    for offset in range(SNAPSHOT_FIRST_PS, SNAPSHOT_LAST_PS, SNAPSHOT_STEP_PS):
+        count = 0x101 + (37 * trials) % 0x7F
+        trials += 1
+        stray_end = case.stray_inputs(cycle, count)
+        _, release = case.apb_reset(stray_end - 65, 4)
+        anchor = case.clocks.pclk_time(release)
+        reset_at = case.clocks.core_at_or_after(anchor + 2 * offset)
+        if reset_at < stray_end + 4:
+            raise RuntimeError("core_reset: snapshot reset at %d inside the stray inputs" % reset_at)
+        reset_end = case.core_reset(reset_at, 8)
+
+        # reads back to back from the end of presetn to well after the new snapshot
+        reads_from = case.clocks.core_at_or_after(anchor)
+        last_edge = case.clocks.pclk_at_or_after(case.clocks.core_time(reset_end + 70))
+        edge = release + 3
+        reads = 0
+        while edge <= last_edge:
+            address = (model.ADDR_TRACKS_DROPPED, model.ADDR_ROW_ERRORS)[reads % 2]
+            case.events.append(Event(reads_from, model.OP_READ_EITHER, address, count))
+            case.events.append(Event(reads_from, model.OP_OR_VALUE, 0, 0))
+            edge += 2
+            reads += 1
+        cycle = max(case.clocks.core_at_or_after(case.clocks.pclk_time(edge)) + 4, reset_end + 10)
+    case.apb_edge = edge
+    case.notes.append("snapshot sweep: %d core resets, %d to %d ps after the pclk edge that ends presetn, in steps of %d ps"
+                      % (trials, SNAPSHOT_FIRST_PS, SNAPSHOT_LAST_PS - SNAPSHOT_STEP_PS, SNAPSHOT_STEP_PS))
+    return cycle
+
+
 def rho():
     case = Case("rho", seed=606)
     rng = case.rng
@@ -1342,6 +1396,12 @@ def core_reset():
         if commits == 1:
             case.commit(release + 120, random_settings(rng)._replace(seed_thr=40))
     reset_sweep(case, end + 40)
+
+    # the counters before the snapshot sweep clears them
+    reads_at = case.last_activity() + 250
+    for addr in (model.ADDR_CROSSINGS, model.ADDR_TRACKS_DROPPED, model.ADDR_REJECTED, model.ADDR_ROW_ERRORS):
+        case.apb(reads_at, model.OP_READ, addr)
+    snapshot_sweep(case, case.apb_idle() + 100)
     case.checks.append(check_probes(case))
     return case
 

@@ -410,6 +410,25 @@ def test_guard_band_is_enforced():
     assert 0 < raised < 40
 
 
+def test_stray_inputs_and_reads_of_either_value():
+    stim = [Cycle() for _ in range(900)]
+    events = [Event(100, model.OP_STRAY_INPUTS, 0, 300)]
+    for addr in (model.ADDR_TRACKS_DROPPED, model.ADDR_ROW_ERRORS):
+        events += [Event(600, model.OP_READ_EITHER, addr, 300), Event(600, model.OP_OR_VALUE, 0, 0)]
+    events.append(Event(899, model.OP_END))
+    result = model.run(stim, events, model.HALO_RING)
+    assert result.counters == {"crossings": 0, "tracks_dropped": 300, "rejected": 0, "row_errors": 300}
+
+    # a pair that holds neither count fails
+    events[1].data = 299
+    try:
+        model.run(stim, events, model.HALO_RING)
+    except model.GuardError as error:
+        assert "neither" in str(error)
+    else:
+        raise AssertionError("a read of either value with a wrong pair passed")
+
+
 def main():
     names = sorted(name for name in globals() if name.startswith("test_"))
     passed = 0

@@ -215,9 +215,14 @@ module egid_config import egid_pkg::*, egid_top_pkg::*; (
   assign settings_next = pending;
 
   // snapshot, segment i copied i cycles after segment 0
+  // The core reset stops only a copy in progress. It leaves the request and
+  // acknowledge alone, so an acknowledge that the pclk side may already have
+  // seen stays up, and no segment changes, until that side has loaded the
+  // snapshot and dropped its request. presetn clears the request, and the
+  // acknowledge follows it down, so these flops need no reset of their own.
   egid_sync u_snapshot_request_sync (
     .clk   (clk_core),
-    .rst_n (core_rst_n),
+    .rst_n (1'b1),
     .d     (snapshot_request),
     .q     (snapshot_request_sync)
   );
@@ -227,14 +232,16 @@ module egid_config import egid_pkg::*, egid_top_pkg::*; (
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       copy_step <= '0;
-      snapshot_ack <= 1'b0;
     end else begin
       copy_step <= copy_strobe[SEGMENTS-2:0];
-      if (copy_strobe[SEGMENTS-1]) begin
-        snapshot_ack <= 1'b1;
-      end else if (!snapshot_request_sync) begin
-        snapshot_ack <= 1'b0;
-      end
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (copy_strobe[SEGMENTS-1]) begin
+      snapshot_ack <= 1'b1;
+    end else if (!snapshot_request_sync) begin
+      snapshot_ack <= 1'b0;
     end
   end
 

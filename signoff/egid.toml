@@ -97,7 +97,7 @@ reason = "request and acknowledge levels that each hold until the other side ans
 [[crossing]]
 scheme = "qualified"
 from = ["u_config.gen_segment*"]
-reason = "the snapshot segments stay still from the acknowledge until the next request, and the pclk side captures them through a clock gate enabled by the synchronized acknowledge"
+reason = "the snapshot segments stay still from the acknowledge until the next request, also across a core reset, which stops only a copy that has not been acknowledged and leaves the acknowledge up; the pclk side captures them through a clock gate enabled by the synchronized acknowledge"
 
 # Bumps of the trigger die, as the architecture assumes them: columns at the tile pitch
 # with the rails alternating, so that the pattern repeats every two tiles, and rows 50 um

@@ -8,7 +8,7 @@
 module egid_tb;
 
   localparam int MAX_LINES = 8192;
-  localparam int MAX_EVENTS = 1024;
+  localparam int MAX_EVENTS = 8192;
   localparam int MAX_CROSSINGS = 1024;
   localparam int WORDS = 6;
   localparam int FIRST_CASE_EDGE = 40;
@@ -31,6 +31,9 @@ module egid_tb;
   localparam logic [3:0] OP_READ_ERROR = 4'd5;
   localparam logic [3:0] OP_WRITE_ERROR = 4'd6;
   localparam logic [3:0] OP_END = 4'd7;
+  localparam logic [3:0] OP_STRAY_INPUTS = 4'd8;
+  localparam logic [3:0] OP_READ_EITHER = 4'd9;
+  localparam logic [3:0] OP_OR_VALUE = 4'd10;
 
   typedef struct packed {
     logic spare;
@@ -169,6 +172,7 @@ module egid_tb;
   logic end_reached;
   int core_event;
   longint core_reset_until;
+  longint stray_until;
   int core_low_edges;
   int crossing_index;
   int burst_words;
@@ -236,7 +240,7 @@ module egid_tb;
   endfunction
 
   function automatic logic is_apb_op(input logic [3:0] op);
-    return op == OP_WRITE || op == OP_READ || op == OP_READ_ERROR || op == OP_WRITE_ERROR;
+    return op == OP_WRITE || op == OP_READ || op == OP_READ_ERROR || op == OP_WRITE_ERROR || op == OP_READ_EITHER;
   endfunction
 
   // The first pclk edge at or after core edge 'cycle', in whole half
@@ -324,8 +328,15 @@ module egid_tb;
     // event list
     end_cycle = -1;
     for (int index = 0; index < event_count; index++) begin
-      if (event_op(index) == 4'd0 || event_op(index) > OP_END)
+      if (event_op(index) == 4'd0 || event_op(index) > OP_OR_VALUE)
         fail($sformatf("events.hex line %0d: unknown op %0d", index + 1, event_op(index)));
+      if (event_op(index) == OP_READ_EITHER
+          && (index + 1 >= event_count || event_op(index + 1) != OP_OR_VALUE || event_cycle(index + 1) != event_cycle(index)))
+        fail($sformatf("events.hex line %0d: a read of either value without its second value", index + 1));
+      if (event_op(index) == OP_OR_VALUE && (index == 0 || event_op(index - 1) != OP_READ_EITHER))
+        fail($sformatf("events.hex line %0d: a second value without its read", index + 1));
+      if (event_op(index) == OP_STRAY_INPUTS && event_data(index) == 0)
+        fail($sformatf("events.hex line %0d: stray inputs for 0 cycles", index + 1));
       if (index > 0 && event_cycle(index) < event_cycle(index - 1))
         fail($sformatf("events.hex line %0d: not sorted by cycle", index + 1));
       if ((event_op(index) == OP_CORE_RESET || event_op(index) == OP_APB_RESET) && event_data(index) == 0)
@@ -345,6 +356,8 @@ module egid_tb;
     while (core_event < event_count && event_cycle(core_event) <= cycle) begin
       if (event_op(core_event) == OP_CORE_RESET && event_cycle(core_event) == cycle)
         core_reset_until = cycle + event_data(core_event);
+      if (event_op(core_event) == OP_STRAY_INPUTS && event_cycle(core_event) == cycle)
+        stray_until = cycle + event_data(core_event);
       core_event++;
     end
     rst_core_n = cycle >= core_reset_until;
@@ -362,6 +375,12 @@ module egid_tb;
       xtal_start = 1'b0;
       trk_data = '0;
       trk_valid = 1'b0;
+    end
+
+    // rows and tracks outside every crossing, which the counters take
+    if (cycle < stray_until) begin
+      xtal_valid = 1'b1;
+      trk_valid = 1'b1;
     end
   endtask
 
@@ -489,9 +508,10 @@ module egid_tb;
   // APB domain: decide at each edge, drive on the following falling edge
   task automatic complete_apb(input longint pclk_edge);
     case_event_t operation;
+    longint other;
     operation = case_events[apb_event];
     case (operation.op)
-      OP_WRITE, OP_READ:
+      OP_WRITE, OP_READ, OP_READ_EITHER:
         if (apb_pslverr !== 1'b0)
           fail($sformatf("pclk edge %0d: %s of 0x%03h (event at cycle %0d) ended with pslverr %b, expected 0",
                          pclk_edge, operation.op == OP_WRITE ? "write" : "read", operation.addr, operation.cycle, apb_pslverr));
@@ -503,6 +523,14 @@ module egid_tb;
     if (operation.op == OP_READ && apb_prdata !== operation.data)
       fail($sformatf("pclk edge %0d: read of 0x%03h (event at cycle %0d) returned %08h, expected %08h",
                      pclk_edge, operation.addr, operation.cycle, apb_prdata, operation.data));
+
+    // a read that may return either of two snapshots, each register whole
+    if (operation.op == OP_READ_EITHER) begin
+      other = event_data(apb_event + 1);
+      if (apb_prdata !== operation.data && apb_prdata !== other[31:0])
+        fail($sformatf("pclk edge %0d: read of 0x%03h (event at cycle %0d) returned %08h, expected %08h or %08h",
+                       pclk_edge, operation.addr, operation.cycle, apb_prdata, operation.data, other[31:0]));
+    end
     apb_done_count++;
     apb_event++;
   endtask
@@ -618,6 +646,7 @@ module egid_tb;
     end_reached = 1'b0;
     core_event = 0;
     core_reset_until = 0;
+    stray_until = 0;
     core_low_edges = 0;
     crossing_index = 0;
     burst_words = 0;
