@@ -767,6 +767,9 @@ def run(stim, events, halo_mode, period_ps=943, strict=True, fill_reads=True):
 
     # The count when a read of either value completes must be one of them.
     for event in either_reads:
+        if event.addr not in COUNTER_NAMES:
+            problems.append("read of either value of 0x%03x, which is no counter" % event.addr)
+            continue
         cycle = clocks.core_at_or_after(clocks.pclk_time(event.complete_edge))
         read_cycles.setdefault(cycle, []).append(event)
 
