@@ -128,7 +128,10 @@ ratios have been neither simulated nor timed.
 Resets
 ------
 
-Both resets are active low and asynchronous at assertion.
+Both resets are active low. Each pin may fall at any time and acts through
+its two-flop synchronizer, so the core logic follows ``rst_core_n`` four
+``clk_core`` cycles late and the ``pclk`` logic follows ``presetn`` at the
+third ``pclk`` edge.
 
 ================ ======================= ==============================================
 Reset            Minimum low time        Release

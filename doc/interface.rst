@@ -149,7 +149,11 @@ read-only register, completes with ``apb_pslverr`` high and has no effect.
      -
      - [1] BUSY
      - 0
-     - read-only: a transfer is in flight or a commit waits
+     - read-only: 1 from the access after a commit write until the set has
+       reached the core and the handshake is idle again, 5 ``pclk`` cycles
+       later (5 cycles after a commit that waits is sent), and while the
+       defaults after ``presetn`` or the answer to a core reset's request
+       are in flight
    * - 0x008
      - ``SEED``
      - RW
@@ -238,15 +242,16 @@ Where requests meet
 =============================================================== ============================================================
 Case                                                            Outcome
 =============================================================== ============================================================
-commit while a transfer is in flight                            remembered (``BUSY`` stays 1), then sent with the staging values of that moment
-write to a staging register during a transfer                   the set in flight is unchanged; the write counts at the next commit
+commit while a transfer is in flight                            waits (``BUSY`` stays 1), sent 6 ``pclk`` cycles after the transfer in flight, with the staging values held at that edge
+write to a staging register during a transfer                   the set in flight is unchanged; the write goes out with a waiting commit if it completes before that commit is sent, else at the next commit
 two commits reach the core before a crossing starts             the later replaces the earlier, which no crossing used
 a set arrives while the previous one is loading (48 cycles)     it stays pending and is applied at the next start after the 48 cycles
 APB access while ``presetn`` is low                             not accepted (``apb_pready`` low); completes in the first cycle after reset
 APB access while ``rst_core_n`` is low                          settings: normal; counters: the last snapshot
 status read while a snapshot arrives                            the old or the new snapshot, each register whole
 crossing start less than 26 cycles after an accepted start      dropped, counted in ``REJECTED``; its row belongs to the running crossing
-crossing start within 64 cycles of the end of a core reset      dropped, counted in ``REJECTED``
+feed or track input in cycles 0 to 3 after a core reset         ignored, not counted
+crossing start in cycles 4 to 63 after a core reset             dropped, counted in ``REJECTED``
 a row missing inside a crossing                                 read as zeros, counted in ``ROW_ERRORS``
 a valid row outside a crossing                                  ignored, counted in ``ROW_ERRORS``
 more tracks in a window than ``TRACK_SLOTS``                    the first ``TRACK_SLOTS`` are kept, the rest counted in ``TRACKS_DROPPED``

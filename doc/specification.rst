@@ -25,7 +25,9 @@ Name            Kind           Value                                   Use
 ``shift``       mode           ``scan_en`` = 1, both clocks 100 MHz    scan shift
 =============== ============== ======================================= ==========================================
 
-``pclk`` and ``clk_core`` are asynchronous. Every register is a scan flop
+``pclk`` and ``clk_core`` are asynchronous. ``pclk`` may stop while
+``presetn`` is high. Transfers and snapshots wait for it, and the core runs
+on. Every register is a scan flop
 with a synchronous reset, because no ASAP7 scan flop has an asynchronous
 reset. Each raw reset pin feeds only a two-flop synchronizer (``egid_sync``).
 
@@ -65,23 +67,29 @@ The repeaters carry the reset rho to every tile pin within seven cycles of
 
 Core reset alone (``rst_core_n`` low for at least 8 ``clk_core`` cycles):
 
+* the logic follows the pin four cycles late. Inputs in the first four
+  cycles that sample ``rst_core_n`` low may or may not be processed and
+  counted, and whether the snapshot that reads return during the reset
+  includes them is free. After the fifth ``clk_core`` edge that samples it
+  low, the halo outputs carry zeros and ``cand_valid`` is low;
 * every core register returns to its reset value, including the status
-  counters (the snapshot handshake keeps its state, see Status counters), the tiles' local copies of the settings (which take the
+  counters, the tiles' local copies of the settings (which take the
   defaults of the register table), the previous-crossing rho (0) and the
-  track store;
-* the feed, track and halo inputs are ignored, the halo outputs carry zeros,
-  and ``cand_valid`` stays low;
+  track store. The snapshot handshake keeps its state (see Status
+  counters);
+* the feed, track and halo inputs are ignored while the logic is in reset;
 * the ``pclk`` side keeps running. APB reads and writes of the settings
   complete normally, and status reads return the last snapshot taken
   before the reset;
 * when the core leaves reset it asks the ``pclk`` side for the last
-  committed settings, which arrive about 40 cycles later;
-* a crossing start is accepted only from cycle 64 after ``rst_core_n``
-  rises at the pin (cycle 0 is the first rising edge of ``clk_core`` at
-  which the pin is sampled high). A start before that is dropped and
-  counted as a rejected start. Every copy on a die must receive
-  ``rst_core_n`` and ``clk_core`` with the same timing, so that abutted
-  copies accept the same first crossing.
+  committed settings, which arrive before cycle 64 while ``pclk`` runs, so
+  the first accepted crossing uses them;
+* cycle 0 is the first rising edge of ``clk_core`` at which the pin is
+  sampled high. Feed and track inputs in cycles 0 to 3 are ignored and not
+  counted, because the logic leaves reset in cycle 4. From cycle 4, a start
+  before cycle 64 is dropped and counted as a rejected start. Every copy on
+  a die must receive ``rst_core_n`` and ``clk_core`` with the same timing,
+  so that abutted copies accept the same first crossing.
 
 APB reset alone (``presetn`` low for at least 4 ``pclk`` cycles):
 
@@ -90,8 +98,13 @@ APB reset alone (``presetn`` low for at least 4 ``pclk`` cycles):
 * ``apb_pready`` is low while the ``pclk`` logic is in reset, so no access
   is accepted. The reset passes a two-flop synchronizer and one register
   level, so ``apb_pready`` falls at the third ``pclk`` edge that samples
-  ``presetn`` low and is low from the fourth. An access that is held through the end of reset completes
-  in the first cycle after it, with the reset values;
+  ``presetn`` low, is low from the fourth, and rises at the third edge that
+  samples ``presetn`` high. An access that is held through the end of reset
+  completes in the first cycle after it, with the reset values. The counter
+  registers read 0 until the first snapshot after the reset, which is
+  loaded 4 ``pclk`` cycles after ``apb_pready`` rises while the core runs
+  out of reset, so a read that completes at the fifth edge after it returns
+  the counts;
 * when ``presetn`` ends, the ``pclk`` side sends the default settings to
   the core, which applies them as a normal commit. Traffic in the core
   continues without a break.
@@ -290,8 +303,11 @@ commits them. A crossing is processed with exactly one set.
 
 * A commit copies the staging registers into the committed set in the
   ``pclk`` domain and sends it to the core over a four-phase handshake. A
-  commit while a transfer is in flight is remembered and sent, with the
-  staging values of that moment, when the transfer completes.
+  commit while a transfer is in flight waits. It is sent when the transfer
+  in flight completes, 6 ``pclk`` cycles after that one was sent, with the
+  staging values held at that edge. A staging write that completes before
+  that edge goes out with it, and one that completes later waits for the
+  next commit.
 * In the core, an arriving set becomes *pending*. A newer arrival replaces
   a pending set that no crossing has used yet.
 * At an accepted start, a pending set is applied if at least 48 cycles have
@@ -384,9 +400,14 @@ Status counters
 segments with a registered carry and a predecoded terminal count, so that
 no counter needs a multicycle path. The ``pclk`` side takes a snapshot of
 all four over a four-phase handshake, again and again, and reads return the
-latest snapshot. Segment ``i`` of the snapshot is copied ``i`` cycles after
-segment 0, after its carries have settled, so the snapshot is the exact
-count of one cycle.
+latest snapshot. While the core runs out of reset, a new snapshot is loaded
+every 6 ``pclk`` cycles: the core copies the counters within one ``pclk``
+cycle of the request, the ``pclk`` side loads them 3 cycles after its
+request and asks again 3 cycles after that. A read therefore returns counts
+at most 11 ``pclk`` cycles old, counting one cycle for the read and one for
+the counters' input registers. Segment ``i`` of the snapshot is copied
+``i`` cycles after segment 0, after its carries have settled, so the
+snapshot is the exact count of one cycle.
 
 A core reset stops a copy that has not been acknowledged, but it leaves the
 request synchronizer and ``snapshot_ack`` alone. An acknowledge that the
@@ -410,7 +431,10 @@ Group       Bits   Contents
 ``xtal``    20     the two columns nearest the edge, [9:0] the nearest, one row a cycle
 ``mask``    4      seed flags of the four columns nearest the edge, bit 0 the nearest
 ``sat``     20     [0] cluster valid, [3:1] columns from the edge (0 to 4),
-                   [17:4] ``E5x5``, [18] primary flag, [19] joined flag
+                   [17:4] ``E5x5``, [18] primary flag, [19] joined flag.
+                   When a row has no cluster ([0] = 0), its other summary
+                   bits and its primary flag are free, and its joined flag
+                   is 0.
 ``tower``   14     each tower sum, once, in a fixed cycle after its last row
 =========== ====== ===========================================================
 
@@ -446,7 +470,7 @@ candidates                425 ps                 not a tile port
 APB                       4 ns                   not a tile port
 ========================= ===================== ==========================
 
-Between tiles the 765 ps and 515 ps leave about 315 ps for the channel, the
+Between tiles the 765 ps and 515 ps leave about 365 ps for the channel, the
 unshared trunk with its 5% derate and the two tiles' clock offset (340 ps on
 the chain).
 
