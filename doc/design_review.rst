@@ -228,3 +228,40 @@ and the changes below already include their fixes.
      - low
      - Only the halo inputs get edge-row buffers.
      - run top_route_10
+
+Status snapshot across a core reset
+-----------------------------------
+
+A status read after a core reset of the minimum length could return bytes
+of two snapshots (D1). The fix changes which flops the core reset clears,
+so it was reviewed on its own against the requirements, the specification
+and the RTL of ``u_config``, by a reviewer who had no part in it (D2 to D4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - D1
+     - The core reset cleared the core side of the snapshot handshake. When the ``pclk`` side had already seen the acknowledge, it loaded ``status`` two edges later, while the core, out of reset and answering the request that was still up, copied new segments: a read returned 0x100 for a count of 0x143 before the reset and 0 after it.
+     - high
+     - The core reset clears only ``copy_step``, which stops a copy that has not been acknowledged. The request synchronizer and ``snapshot_ack`` have no reset, and ``presetn`` clears the request, which the acknowledge follows down.
+     - bench ``core_reset``, snapshot sweep (200 resets over one handshake in steps of 320 ps): fails before the change, passes after (bench_5)
+   * - D2
+     - The specification said that the snapshot handshake keeps its state through a core reset, but a copy in progress is stopped, and segment 0 is copied again in every reset cycle while a request waits.
+     - low
+     - The specification names the two flops that keep their state and says that an unacknowledged copy starts again after the reset.
+     - the reviewer's scratch simulation (1,400 core resets over one handshake, no torn load)
+   * - D3
+     - The interface document gave no outcome for a status read after a core reset ends, which can still return the counts from before the reset for up to 10 ``pclk`` cycles.
+     - low
+     - A row in Where requests meet.
+     - bench ``core_reset``, snapshot sweep (reads up to 70 cycles after each reset)
+   * - D4
+     - Only ``presetn`` clears ``snapshot_ack``, through ``clk_core``, so the minimum ``presetn`` length holds only while ``clk_core`` runs.
+     - low
+     - Stated with the minimum length. The design before the change relied on it too.
+     - none

@@ -249,6 +249,7 @@ a set arrives while the previous one is loading (48 cycles)     it stays pending
 APB access while ``presetn`` is low                             not accepted (``apb_pready`` low); completes in the first cycle after reset
 APB access while ``rst_core_n`` is low                          settings: normal; counters: the last snapshot
 status read while a snapshot arrives                            the old or the new snapshot, each register whole
+status read after a core reset ends                             the snapshot before the reset or one after it, each register whole; while ``pclk`` runs, the counts after the reset are loaded within 10 ``pclk`` cycles of the logic leaving reset
 crossing start less than 26 cycles after an accepted start      dropped, counted in ``REJECTED``; its row belongs to the running crossing
 feed or track input in cycles 0 to 3 after a core reset         ignored, not counted
 crossing start in cycles 4 to 63 after a core reset             dropped, counted in ``REJECTED``

@@ -53,7 +53,8 @@ Reset copy                       Level Resets
 ``u_rho_copy``                   4     the published rho in ``u_rho``
 ``u_output_copy``                4     ``u_output``
 ``u_config_copy``                4     the core side of ``u_config``, apart from
-                                       the snapshot handshake
+                                       the snapshot's request synchronizer
+                                       and ``snapshot_ack``
 ``gen_status[i].u_copy`` (four)  4     status counter i with its clock gates
 ================================ ===== =============================================
 
@@ -75,8 +76,9 @@ Core reset alone (``rst_core_n`` low for at least 8 ``clk_core`` cycles):
 * every core register returns to its reset value, including the status
   counters, the tiles' local copies of the settings (which take the
   defaults of the register table), the previous-crossing rho (0) and the
-  track store. The snapshot handshake keeps its state (see Status
-  counters);
+  track store. The snapshot's request synchronizer and ``snapshot_ack``
+  keep their state, and a copy that has not been acknowledged is stopped
+  and starts again after the reset (see Status counters);
 * the feed, track and halo inputs are ignored while the logic is in reset;
 * the ``pclk`` side keeps running. APB reads and writes of the settings
   complete normally, and status reads return the last snapshot taken
@@ -91,7 +93,9 @@ Core reset alone (``rst_core_n`` low for at least 8 ``clk_core`` cycles):
   a die must receive ``rst_core_n`` and ``clk_core`` with the same timing,
   so that abutted copies accept the same first crossing.
 
-APB reset alone (``presetn`` low for at least 4 ``pclk`` cycles):
+APB reset alone (``presetn`` low for at least 4 ``pclk`` cycles, while
+``clk_core`` runs, because the core side of the snapshot handshake follows
+``presetn`` only through ``clk_core``):
 
 * the staging and committed settings return to their defaults, and the
   transfer handshake and the status snapshot logic restart;

@@ -266,3 +266,44 @@ Both levels drew the same mutants as before, and every copy mutant kept its
 verdict. The model's tests and its agreement check pass on the new cases.
 The monitor ran outside the testbench and is not kept. Not run: coverage,
 gate-level simulation and the bench under Icarus.
+
+bench_5
+-------
+
+A status read after a core reset of the minimum length could return bytes
+of two snapshots. The core reset cleared the core side of the snapshot
+handshake. When the ``pclk`` side had already seen the acknowledge, it
+still loaded ``status`` two edges later, while the core, out of reset and
+answering the request that was still up, copied new segments into it.
+
+The ``core_reset`` run now ends with a snapshot sweep. Each of its 200
+trials counts 0x101 to 0x17F rows and tracks outside every crossing, then
+a ``presetn`` pulse restarts the snapshot handshake at a known ``pclk``
+edge. A core reset of 8 cycles follows that edge by 34.0 to 97.7 ns, in
+steps of 320 ps, which covers one whole handshake (its request rises about
+40 ns after the edge, and the next one 60 ns later). ``TRACKS_DROPPED`` and
+``ROW_ERRORS`` are read back to back from the end of ``presetn`` until 70
+cycles after the reset, and each read must return the count before the
+reset or 0. On the RTL before the change::
+
+    BENCH FAIL core_reset: pclk edge 3482: read of 0x024 (event at cycle 36805) returned 00000100, expected 00000143 or 00000000
+
+A scratch copy of the bench that reported every miss instead of stopping
+found 7 torn reads in 3 of the 200 trials, all 0x100. With the core reset
+leaving the handshake's request synchronizer and acknowledge alone, the
+run passes. The table gives the sign-off command's figures with ``--only
+design,bench,coverage,mutants``.
+
+======================== ========================== ==========================
+Figure                   before (bench_4)           after (snapshot sweep)
+======================== ========================== ==========================
+``core_reset`` run       6 us simulated, passes     96 us simulated, passes
+Copy runs passing        16 of 16                   16 of 16
+Copy coverage            100% / 99.6%               100% / 99.6%
+Copy mutants, all        28 of 30 (93.3%)           28 of 30 (93.3%)
+Copy mutants, control    20 of 20 (100%)            20 of 20 (100%)
+======================== ========================== ==========================
+
+The two copy survivors are those of bench_4. The RTL of the tile did not
+change and its bench was not run again. Gate-level simulation runs in the
+next ``make signoff``.
