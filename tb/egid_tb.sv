@@ -378,7 +378,7 @@ module egid_tb;
     end
 
     // rows and tracks outside every crossing, which the counters take
-    if (cycle < stray_until) begin
+    if (cycle >= 0 && cycle < stray_until) begin
       xtal_valid = 1'b1;
       trk_valid = 1'b1;
     end
