@@ -13,10 +13,10 @@ if { ![info exists ::balance_pads] } {
 set ::balance_insertion [tile_insertion $::env(CLOCK_BALANCE_LIB) $::env(CLOCK_BALANCE_DERATE)]
 estimate_parasitics -global_routing
 
-# The tree builder's rules come off its nets, the balance pads' nets among them
-# (which took the rule of the net they were put on). Incremental routing stopped on
-# such a pad net with GRT-0183 (heap underflow) in run top_route_4. The trunk keeps
-# its own rule.
+# No net may keep a rule of the tree builder. top_pre_grt.tcl takes them off before
+# the first global route; a balance pad's net would take the rule of the net it was
+# put on, and incremental routing stopped on such a net with GRT-0183 (heap
+# underflow) in run top_route_4. The trunk keeps its own rule.
 foreach net [[ord::get_db_block] getNets] {
   set rule [$net getNonDefaultRule]
   if { $rule != "NULL" && [string match CTS_NDR_* [$rule getName]] } {

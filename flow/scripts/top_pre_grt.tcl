@@ -13,3 +13,15 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # closure_1 lay on M4, and the incremental route after repair moved its west half
 # partly onto M2, so that tiles 0 to 5 were clocked 26 ps after tiles 6 to 11 at SS.
 set_routing_layers -clock M6-$::env(MAX_ROUTING_LAYER)
+
+# The tree builder's rules come off its nets before the first global route, as they
+# do after it in top_post_grt.tcl. At double spacing on M6 these nets overflowed the
+# north strip's center by one track in eight gcells, where they cross the settings
+# buses (run closure_5: GRT-0116, 34 overflow, 30 of it on M6). Without them the
+# same tree routed with no overflow (run grt_trial_2).
+foreach net [[ord::get_db_block] getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule != "NULL" && [string match CTS_NDR_* [$rule getName]] } {
+    $net setNonDefaultRule NULL
+  }
+}
