@@ -234,8 +234,8 @@ Status snapshot across a core reset
 
 A status read after a core reset of the minimum length could return bytes
 of two snapshots (D1). The fix changes which flops the core reset clears,
-so it was reviewed on its own against the requirements, the specification
-and the RTL of ``u_config``, by a reviewer who had no part in it (D2 to D4).
+so it was reviewed on its own, in a separate pass against the
+requirements, the specification and the RTL of ``u_config`` (D2 to D4).
 
 .. list-table::
    :header-rows: 1
@@ -254,7 +254,7 @@ and the RTL of ``u_config``, by a reviewer who had no part in it (D2 to D4).
      - The specification said that the snapshot handshake keeps its state through a core reset, but a copy in progress is stopped, and segment 0 is copied again in every reset cycle while a request waits.
      - low
      - The specification names the two flops that keep their state and says that an unacknowledged copy starts again after the reset.
-     - the reviewer's scratch simulation (1,400 core resets over one handshake, no torn load)
+     - a scratch simulation of that review pass (1,400 core resets over one handshake, no torn load; not kept)
    * - D3
      - The interface document gave no outcome for a status read after a core reset ends, which can still return the counts from before the reset for up to 10 ``pclk`` cycles.
      - low
