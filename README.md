@@ -7,7 +7,7 @@ copy covers 20 eta by 60 phi crystals with twelve identical hardened tiles
 (`egid`: APB registers, crossing timing, track distribution, rho and the
 candidate output). Six copies abut in phi on the trigger die.
 
-The design is signed off on run closure_4, one `make signoff` on a clean
+The last signed-off layout is run closure_4, one `make signoff` on a clean
 clone of commit 77e328a (record in `runs/closure_3.rst`). Both levels end
 SIGNOFF PASS in the sign-off command (the tile with 27 checks passed, the
 copy with 29), and every own check passes: flat timing in both modes at
@@ -16,6 +16,19 @@ copy's views against sign-off, two abutted copies, the floorplan figures,
 scan shift and the four-state runs. A second clean build of commit 9ff48ef
 (closure_3), whose flow inputs are the same, passes as well. The table
 below is closure_4's where it names that run.
+
+**The copy of the current commit is not signed off.** Commit e8a509d
+changed the copy's RTL after closure_4: a core reset now leaves the status
+snapshot handshake's request synchronizer and acknowledge alone, so that
+status reads stay whole across a core reset of the minimum length (bench
+`core_reset`, snapshot sweep, in `runs/bench.rst`, section bench_5). Its
+layout pass is open. In the clean build closure_5 of commit f3a2493 the
+tile repeats closure_4 and ends SIGNOFF PASS, but the copy's global route
+failed with one track of overflow in the north strip. Commit 3d034ca takes
+the tree builder's rules off the clock nets before the first global
+route, and on closure_5's tree that route ends with no overflow (trial
+grt_trial_2). The copy has not been routed, mended and signed off at this
+commit (record in `runs/closure_5.rst`).
 
 <img src="runs/egid_tile_route.png" alt="routed tile, run closure_4" width="60" align="right">
 
@@ -58,7 +71,7 @@ the top's units through 17 registered copies, and the registers that drive
 the crossing strobes, the track broadcast and the applied settings stand
 once beside each tile pair. The copy is 645.12 by 168.96 um.
 
-Closed on closure_4: the tile and the copy each end SIGNOFF PASS in the
+Closed on closure_4, for the RTL of commit 77e328a: the tile and the copy each end SIGNOFF PASS in the
 sign-off command; flat setup and hold in both modes, the clock figures,
 the tile's view against flat timing, the copy's views against its
 sign-off, two abutted copies, the floorplan figures, scan shift through
@@ -66,6 +79,18 @@ all nine chains of the copy and eight of the tile, and the four-state runs
 pass. Both closing ECOs met their margins. signoff/pending is empty.
 
 Open and noticed:
+
+- The layout pass of the snapshot fix (commit e8a509d): a clean
+  `make signoff` of commit 3d034ca, with the copy's sign-off and every own
+  check, has not been run (`runs/closure_5.rst`). On grt_trial_2's global
+  routes tile 5's clock pin stands 19 ps after the mean of the twelve,
+  where closure_2 had them within 17 ps of each other. The clock figures
+  allow a tile's mean 25 ps from the copy's.
+- Only `presetn` clears the snapshot handshake's acknowledge, and it does
+  so through `clk_core`. The minimum `presetn` length therefore holds only
+  while `clk_core` runs, as the specification says (design review, D4).
+  Until the first `presetn` after power-up the handshake starts from
+  whatever state its flops come up in.
 
 - The halo port register window at SS is 58.8 ps against 60 ps. The tile
   spans 42.4 ps between its west and east port registers, and tile 0 is
