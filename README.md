@@ -17,18 +17,15 @@ scan shift and the four-state runs. A second clean build of commit 9ff48ef
 (closure_3), whose flow inputs are the same, passes as well. The table
 below is closure_4's where it names that run.
 
-**The copy of the current commit is not signed off.** Commit e8a509d
-changed the copy's RTL after closure_4: a core reset now leaves the status
-snapshot handshake's request synchronizer and acknowledge alone, so that
-status reads stay whole across a core reset of the minimum length (bench
-`core_reset`, snapshot sweep, in `runs/bench.rst`, section bench_5). Its
-layout pass is open. In the clean build closure_5 of commit f3a2493 the
-tile repeats closure_4 and ends SIGNOFF PASS, but the copy's global route
-failed with one track of overflow in the north strip. Commit 3d034ca takes
-the tree builder's rules off the clock nets before the first global
-route, and on closure_5's tree that route ends with no overflow (trial
-grt_trial_2). The copy has not been routed, mended and signed off at this
-commit (record in `runs/closure_5.rst`).
+**The copy of the current commit is not signed off.** Its RTL holds the
+status snapshot fix of commit e8a509d: a core reset leaves the snapshot
+handshake's request synchronizer and acknowledge alone, so that status
+reads stay whole across a core reset of the minimum length (bench
+`core_reset`, snapshot sweep, in `runs/bench.rst`, section bench_5). In the
+clean build closure_7 of commit 5ad67b1 the tile ends SIGNOFF PASS with
+closure_4's figures, and the copy routes with no global route overflow
+and no detailed route violation, but its closing ECO, its sign-off and the
+own checks did not run to the end (record in `runs/closure_7.rst`).
 
 <img src="runs/egid_tile_route.png" alt="routed tile, run closure_4" width="60" align="right">
 
@@ -80,12 +77,16 @@ pass. Both closing ECOs met their margins. signoff/pending is empty.
 
 Open and noticed:
 
-- The layout pass of the snapshot fix (commit e8a509d): a clean
-  `make signoff` of commit 3d034ca, with the copy's sign-off and every own
-  check, has not been run (`runs/closure_5.rst`). On grt_trial_2's global
-  routes tile 5's clock pin stands 19 ps after the mean of the twelve,
-  where closure_2 had them within 17 ps of each other. The clock figures
-  allow a tile's mean 25 ps from the copy's.
+- The layout pass of the snapshot fix (commit e8a509d): the copy's
+  closing ECO, sign-off, own checks and hand-off at the current commit
+  (`runs/closure_7.rst`). The copy's global routes put tile 5's clock pin
+  19 ps after the mean of the twelve, where closure_2 had them within
+  17 ps of each other; the clock figures allow a tile's mean 25 ps from
+  the copy's, and it has not been measured on a routed copy.
+- The detailed route of each round of the copy's closing ECO took about
+  44 minutes on closure_7, 7 nets in the first round: the router's first
+  two passes work over the whole copy (21 and 22 minutes) before the
+  last passes clear the few violations left.
 - Only `presetn` clears the snapshot handshake's acknowledge, and it does
   so through `clk_core`. The minimum `presetn` length therefore holds only
   while `clk_core` runs, as the specification says (design review, D4).
