@@ -77,7 +77,7 @@ grt_trial_1               top     global rt   n/a          n/a       n/a       >
 grt_trial_2               top     global rt   +10.3        n/a       +11.4     0      n/a      n/a   n/a         tree's rules off before routing
 closure_7 (tile)          tile    sign-off    +4.8         0         +8.5      0      0        62.1% 35,085      clean make signoff of 5ad67b1
 route_trial_3             top     detail rt   n/a          n/a       n/a       0      0        n/a   n/a         grt_trial_2 routed, 4 threads
-closure_7 (copy)          top     ECO         +23.1 (ext)  0         +12.0     0      0        n/a   n/a         same run; stopped in the ECO
+closure_7 (copy)          top     ECO         +23.1 (ext)  0         +12.0     0      0        n/a   n/a         same run; ECO margins met, stopped
 ========================= ======= =========== ============ ========= ========= ====== ======== ===== =========== ===============================
 
 Rows marked (ext) read the flow's own extraction of the routed layout, not

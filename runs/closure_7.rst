@@ -10,8 +10,8 @@ route. route_trial_3 detail-routed grt_trial_2's database (record in
 closure_5.rst) on 4 threads beside it, from 14:56 to 17:28.
 
 closure_7 had not ended when this record was written: the session stopped
-during the copy's closing ECO, so the copy is not signed off at this
-commit. closure_4 (commit 77e328a, record in closure_3.rst) stays the last
+after the copy's closing ECO met its margins and before its sign-off, so
+the copy is not signed off at this commit. closure_4 (commit 77e328a, record in closure_3.rst) stays the last
 signed-off layout.
 
 Tile
@@ -44,6 +44,8 @@ Violations at the end                     0              0              0
 Detailed route time                       64 min         2 h 27 min     n/a
 ECO, before round 1: setup / hold (ps)    -1.7 / +12.4   not run        +26.2 / +12.8
 ECO, before round 2: setup / hold (ps)    +23.1 / +12.0  not run        +26.2 / +12.8
+ECO, before round 3: setup / hold (ps)    +23.1 / +12.0  not run        n/a
+ECO rounds to the margins                 2              not run        2
 ========================================= ============== ============== ==============
 
 The global route of closure_7 repeats grt_trial_2's (the same tile pins
@@ -58,15 +60,18 @@ The closing ECO's first round read setup -1.7 ps at SS on the copy edge
 (``gen_tile[0]`` ``west_out_tower[6]`` and ``[8]``, ``gen_tile[4]``
 ``tower_out_data[5]``; 160 ps limit, worst 176.8 ps). One VT swap gave
 setup +23.0 ps, and two buffers mended two of the slew misses. The third
-(one pin) got a buffer in round 2. Round 1's detailed route took 44
+(one pin) got a buffer in round 2, and the check before round 3 read
+setup +23.1 ps, hold +12.0 ps and no slew or capacitance miss: margins
+met, at 20:40, on the flow's extraction. Round 1's detailed route took 44
 minutes for 7 nets: its first two passes worked over the whole copy (21
-and 22 minutes, 139 and 13 violations), and two short passes ended at 0.
+and 22 minutes, 139 and 13 violations), and two short passes ended at 0. Round 2 routed its one net in about 20
+minutes.
 
 Not run
 -------
 
-closure_7's ECO was in its second round's route at the stop. The copy's
-closing ECO result, views, sign-off, own checks (flat timing, clock
+closure_7's ECO met its margins at 20:40; the session stopped before the
+GDS merge. The copy's views, sign-off, own checks (flat timing, clock
 figures, model agreement, two copies) and the hand-off were not reached
 for this commit. The tile-5 clock figure, which the global routes put
 19.3 ps after the twelve tile pins' mean, has not been measured on a

@@ -24,8 +24,8 @@ reads stay whole across a core reset of the minimum length (bench
 `core_reset`, snapshot sweep, in `runs/bench.rst`, section bench_5). In the
 clean build closure_7 of commit 5ad67b1 the tile ends SIGNOFF PASS with
 closure_4's figures, and the copy routes with no global route overflow
-and no detailed route violation, but its closing ECO, its sign-off and the
-own checks did not run to the end (record in `runs/closure_7.rst`).
+and no detailed route violation, and its closing ECO meets its margins
+in two rounds, but its sign-off and the own checks were not reached (record in `runs/closure_7.rst`).
 
 <img src="runs/egid_tile_route.png" alt="routed tile, run closure_4" width="60" align="right">
 
@@ -78,7 +78,7 @@ pass. Both closing ECOs met their margins. signoff/pending is empty.
 Open and noticed:
 
 - The layout pass of the snapshot fix (commit e8a509d): the copy's
-  closing ECO, sign-off, own checks and hand-off at the current commit
+  sign-off, own checks and hand-off at the current commit
   (`runs/closure_7.rst`). The copy's global routes put tile 5's clock pin
   19 ps after the mean of the twelve, where closure_2 had them within
   17 ps of each other; the clock figures allow a tile's mean 25 ps from
