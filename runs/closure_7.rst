@@ -71,7 +71,7 @@ Not run
 -------
 
 closure_7's ECO met its margins at 20:40; the session stopped before the
-GDS merge. The copy's views, sign-off, own checks (flat timing, clock
+copy's sign-off. The copy's views, sign-off, own checks (flat timing, clock
 figures, model agreement, two copies) and the hand-off were not reached
 for this commit. The tile-5 clock figure, which the global routes put
 19.3 ps after the twelve tile pins' mean, has not been measured on a
