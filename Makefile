@@ -194,7 +194,8 @@ top-eco: top-eco-layout
 top-eco-layout: top-final
 	$(MAKE) --no-print-directory $(TOP_ECO)/6_final.gds
 
-$(TOP_ECO)/6_final.gds: $(BUILD)/egid/results/6_final.odb flow/scripts/top_eco.tcl flow/scripts/hold_fix.tcl
+$(TOP_ECO)/6_final.gds: $(BUILD)/egid/results/6_final.odb flow/scripts/top_eco.tcl flow/scripts/clock_leaves.tcl \
+  flow/scripts/hold_fix.tcl
 	rm -rf $(TOP_ECO)
 	mkdir -p $(TOP_ECO)
 	cp $(BUILD)/egid/results/6_final.odb $(BUILD)/egid/results/6_final.sdc \

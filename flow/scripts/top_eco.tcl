@@ -10,6 +10,8 @@
 # own routes at both corners, until the margins below are met, a round gains
 # nothing or the rounds run out. The last line of eco_margins.txt then says
 # "margins met" or "margins short", and make top-eco fails on the second.
+# Clock leaves that the routes made late or slow are mended first (clock_leaves.tcl);
+# their count is one of the margins.
 # The earlier form of this stage (run top_eco_3) repaired the whole top in one
 # session, routed again every net within half a micron of a changed cell (1,103
 # nets in the north strip) and lost 273 ps of setup on the settings broadcast.
@@ -43,44 +45,47 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 
+source $::env(FLOW_SCRIPTS)/clock_leaves.tcl
 proc eco_figures { step } {
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set electrical [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }]
-  utl::info FLW 973 [format "%s: setup %.1f ps, hold %.1f ps, slew and capacitance %d pins" \
-    $step $setup $hold $electrical]
-  return [list $setup $hold $electrical]
+  set leaves [dict size [clock_leaf_edits]]
+  utl::info FLW 973 [format "%s: setup %.1f ps, hold %.1f ps, slew and capacitance %d pins, clock leaves %d" \
+    $step $setup $hold $electrical $leaves]
+  return [list $setup $hold $electrical $leaves]
 }
 
-lassign [eco_figures "round $eco_round, before"] setup hold electrical
+lassign [eco_figures "round $eco_round, before"] setup hold electrical leaves
 report_check_types -max_slew -max_capacitance -violators
 
 # Figures before this round, and the verdict once the rounds end
 set previous {}
 if { $eco_round == 1 } {
   set log [open $log_file w]
-  puts $log [format "targets: setup at least %.1f ps, hold at least %.1f ps, no slew or capacitance miss" \
+  puts $log [format "targets: setup at least %.1f ps, hold at least %.1f ps, no slew or capacitance miss, no clock leaf to mend" \
     $setup_target $hold_target]
 } else {
   set log [open $log_file r]
   foreach line [split [read $log] "\n"] {
     # A round tried again after DRT-1231 finds its own line, which does not count.
-    if { [regexp {^before round (\d+): setup (\S+) ps, hold (\S+) ps, slew and capacitance (\d+)} $line \
-          -> round last_setup last_hold last_electrical] && $round < $eco_round } {
-      set previous [list $last_setup $last_hold $last_electrical]
+    if { [regexp {^before round (\d+): setup (\S+) ps, hold (\S+) ps, slew and capacitance (\d+) pins, clock leaves (\d+)$} \
+          $line -> round last_setup last_hold last_electrical last_leaves] && $round < $eco_round } {
+      set previous [list $last_setup $last_hold $last_electrical $last_leaves]
     }
   }
   close $log
   set log [open $log_file a]
 }
-puts $log [format "before round %d: setup %.1f ps, hold %.1f ps, slew and capacitance %d pins" \
-  $eco_round $setup $hold $electrical]
+puts $log [format "before round %d: setup %.1f ps, hold %.1f ps, slew and capacitance %d pins, clock leaves %d" \
+  $eco_round $setup $hold $electrical $leaves]
 
-set met [expr { $setup >= $setup_target && $hold >= $hold_target && $electrical == 0 }]
+set met [expr { $setup >= $setup_target && $hold >= $hold_target && $electrical == 0 && $leaves == 0 }]
 set gained 1
 if { $previous != {} } {
-  lassign $previous last_setup last_hold last_electrical
-  set gained [expr { $hold >= $last_hold + 0.5 || $setup >= $last_setup + 0.5 || $electrical < $last_electrical }]
+  lassign $previous last_setup last_hold last_electrical last_leaves
+  set gained [expr { $hold >= $last_hold + 0.5 || $setup >= $last_setup + 0.5 || $electrical < $last_electrical
+                     || $leaves < $last_leaves }]
 }
 if { $met || !$gained || $eco_round > $edit_rounds } {
   puts $log [expr { $met ? "margins met" : "margins short" }]
@@ -114,6 +119,12 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+
+# Step 0: clock leaves. A balance pad on a late leaf is taken out, and a slow leaf's
+# driver is sized up to the tree's buffer, before the data paths are timed again.
+set mended [mend_clock_leaves [clock_leaf_edits]]
+utl::info FLW 967 "Step 0: $mended clock leaves mended."
+eco_figures "after clock leaves"
 
 # Step 1: slow nets, their drivers sized up in place. A master's larger sizes are
 # the masters of the same function and threshold flavor with more drive, among the
