@@ -151,9 +151,10 @@ read-only register, completes with ``apb_pslverr`` high and has no effect.
      - 0
      - read-only: 1 from the access after a commit write until the set has
        reached the core and the handshake is idle again, 5 ``pclk`` cycles
-       later (5 cycles after a commit that waits is sent), and while the
-       defaults after ``presetn`` or the answer to a core reset's request
-       are in flight
+       later while the core runs out of reset (5 cycles after a commit that
+       waits is sent), and while the defaults after ``presetn`` or the
+       answer to a core reset's request are in flight. A core reset holds a
+       transfer until the core has left reset.
    * - 0x008
      - ``SEED``
      - RW
@@ -242,7 +243,8 @@ Where requests meet
 =============================================================== ============================================================
 Case                                                            Outcome
 =============================================================== ============================================================
-commit while a transfer is in flight                            waits (``BUSY`` stays 1), sent 6 ``pclk`` cycles after the transfer in flight, with the staging values held at that edge
+commit while a transfer is in flight                            waits (``BUSY`` stays 1), sent 6 ``pclk`` cycles after the transfer in flight, while the core runs out of reset, with the staging values held at that edge
+commit waiting behind a transfer when a core reset ends         the first accepted crossing may use the set in flight or the waiting one
 write to a staging register during a transfer                   the set in flight is unchanged; the write goes out with a waiting commit if it completes before that commit is sent, else at the next commit
 two commits reach the core before a crossing starts             the later replaces the earlier, which no crossing used
 a set arrives while the previous one is loading (48 cycles)     it stays pending and is applied at the next start after the 48 cycles

@@ -83,9 +83,11 @@ Core reset alone (``rst_core_n`` low for at least 8 ``clk_core`` cycles):
 * the ``pclk`` side keeps running. APB reads and writes of the settings
   complete normally, and status reads return the last snapshot taken
   before the reset;
-* when the core leaves reset it asks the ``pclk`` side for the last
-  committed settings, which arrive before cycle 64 while ``pclk`` runs, so
-  the first accepted crossing uses them;
+* when the core leaves reset it asks the ``pclk`` side for the committed
+  set, which arrives before cycle 64 while ``pclk`` runs, so the first
+  accepted crossing uses it. If a commit still waits behind a transfer in
+  flight when the core leaves reset, the first accepted crossing may use
+  either set;
 * cycle 0 is the first rising edge of ``clk_core`` at which the pin is
   sampled high. Feed and track inputs in cycles 0 to 3 are ignored and not
   counted, because the logic leaves reset in cycle 4. From cycle 4, a start
@@ -308,8 +310,8 @@ commits them. A crossing is processed with exactly one set.
 * A commit copies the staging registers into the committed set in the
   ``pclk`` domain and sends it to the core over a four-phase handshake. A
   commit while a transfer is in flight waits. It is sent when the transfer
-  in flight completes, 6 ``pclk`` cycles after that one was sent, with the
-  staging values held at that edge. A staging write that completes before
+  in flight completes, 6 ``pclk`` cycles after that one was sent, while the
+  core runs out of reset, with the staging values held at that edge. A staging write that completes before
   that edge goes out with it, and one that completes later waits for the
   next commit.
 * In the core, an arriving set becomes *pending*. A newer arrival replaces
