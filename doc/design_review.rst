@@ -249,7 +249,7 @@ requirements, the specification and the RTL of ``u_config`` (D2 to D4).
      - The core reset cleared the core side of the snapshot handshake. When the ``pclk`` side had already seen the acknowledge, it loaded ``status`` two edges later, while the core, out of reset and answering the request that was still up, copied new segments: a read returned 0x100 for a count of 0x143 before the reset and 0 after it.
      - high
      - The core reset clears only ``copy_step``, which stops a copy that has not been acknowledged. The request synchronizer and ``snapshot_ack`` have no reset, and ``presetn`` clears the request, which the acknowledge follows down.
-     - bench ``core_reset``, snapshot sweep (200 resets over one handshake in steps of 320 ps): fails before the change, passes after (bench_5)
+     - bench ``core_reset``, snapshot sweep (200 resets over one handshake in steps of 320 ps): fails before the change, passes after (bench_5); the layout with the change signs off on run closure_8
    * - D2
      - The specification said that the snapshot handshake keeps its state through a core reset, but a copy in progress is stopped, and segment 0 is copied again in every reset cycle while a request waits.
      - low

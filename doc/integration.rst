@@ -9,11 +9,12 @@ covers 360 crystal columns of a 20-row band in eta. Neighboring copies
 exchange their halo across the shared edge in the same cycle, as the tiles
 inside a copy do.
 
-The design is signed off on run closure_4, a clean build of commit
-77e328a: both levels end SIGNOFF PASS in the sign-off command, and flat
-timing across both levels, the clock figures, the views' agreement with
-sign-off and two abutted copies pass. Its outline, pins and ports are
-those of release 1.0 (run release_1, commit 6aed676). The figures in these
+The design is signed off on run closure_8, commit 36b993c, on the routed
+copy of the clean build closure_7 of commit 5ad67b1: both levels end
+SIGNOFF PASS in the sign-off command, and flat timing across both levels,
+the clock figures, the views' agreement with sign-off and two abutted
+copies pass. Its outline, pins and ports are those of release 1.0 (run
+release_1, commit 6aed676). The figures in these
 notes come from release_1 unless another run is named.
 
 Placement and abutment
@@ -327,11 +328,12 @@ What was not checked
 * On release_1, flat timing of both levels missed setup at SS by 4.5 ps
   on ``west_in_sat[18]`` into tile 0, and the tile's views disagreed with
   flat timing at SS by 14.3 ps on the settings inputs and 12.1 ps on the
-  clock latency. On closure_4, flat setup is +13.8 ps at SS and hold
+  clock latency. On closure_8, flat setup is +16.9 ps at SS and hold
   +9.4 ps at FF, every tile port group agrees with flat timing within
-  10 ps (worst ``west_out`` at -8.2 ps), and the copy's views agree with its
-  sign-off at SS, TT and FF. The halo port register window keeps 1.2 ps
-  (58.8 of 60 ps at SS).
+  10 ps (worst ``west_out`` at -8.7 ps), and the copy's views agree with its
+  sign-off at SS, TT and FF. The halo port register window keeps 12.1 ps
+  (47.9 of 60 ps at SS), and the copy's port skew at SS keeps 1.1 ps
+  (46.0 of 47.15 ps).
 * The sign-off DRC runs 258 rules of the kit's deck with no violation. Its
   135,881 markers fall in the classes of error that stock ASAP7 blocks
   also show.

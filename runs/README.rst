@@ -77,7 +77,9 @@ grt_trial_1               top     global rt   n/a          n/a       n/a       >
 grt_trial_2               top     global rt   +10.3        n/a       +11.4     0      n/a      n/a   n/a         tree's rules off before routing
 closure_7 (tile)          tile    sign-off    +4.8         0         +8.5      0      0        62.1% 35,085      clean make signoff of 5ad67b1
 route_trial_3             top     detail rt   n/a          n/a       n/a       0      0        n/a   n/a         grt_trial_2 routed, 4 threads
-closure_7 (copy)          top     ECO         +23.1 (ext)  0         +12.0     0      0        n/a   n/a         same run; ECO margins met, stopped
+closure_7 (copy)          top     sign-off    +23.5        0         +12.0     0      0        n/a   17,392 own  same run resumed; SIGNOFF FAIL, clocks
+closure_8 (tile)          tile    sign-off    +4.8         0         +8.5      0      0        62.1% 35,085      make signoff of 36b993c on closure_7
+closure_8 (copy)          top     sign-off    +24.6        0         +12.5     0      0        n/a   17,388 own  same run; clock-leaf ECO, SIGNOFF PASS
 ========================= ======= =========== ============ ========= ========= ====== ======== ===== =========== ===============================
 
 Rows marked (ext) read the flow's own extraction of the routed layout, not
@@ -92,7 +94,7 @@ eco_trial_2 and closure_1 rows are recorded in closure.rst, the
 eco_trial_3, clk_trial_1, closure_2 and signoff_2 rows in closure_2.rst
 (the two trials' slack columns are sign-off's timing check alone), and
 the closure_3 and closure_4 rows in closure_3.rst, the closure_5 to
-grt_trial_2 rows in closure_5.rst, and the closure_7 and route_trial_3
-rows in closure_7.rst.
+grt_trial_2 rows in closure_5.rst, and the closure_7, route_trial_3 and
+closure_8 rows in closure_7.rst.
 runs/signoff.csv holds release_1's figures but for the copy's slack,
 which closure_2 renewed.

@@ -1,5 +1,5 @@
-Layout pass of the snapshot fix: closure_7 and route_trial_3
-===========================================================
+Layout pass of the snapshot fix: closure_7, closure_8 and route_trial_3
+=======================================================================
 
 closure_7 is one ``make signoff`` of commit 5ad67b1 on a clean clone with
 an empty build folder, under ``env -i`` with an empty HOME and
@@ -9,10 +9,16 @@ tree builder's rules taken off the clock nets before the first global
 route. route_trial_3 detail-routed grt_trial_2's database (record in
 closure_5.rst) on 4 threads beside it, from 14:56 to 17:28.
 
-closure_7 had not ended when this record was written: the session stopped
-after the copy's closing ECO met its margins and before its sign-off, so
-the copy is not signed off at this commit. closure_4 (commit 77e328a, record in closure_3.rst) stays the last
-signed-off layout.
+The session stopped after the copy's closing ECO met its margins. In the
+next session ``make signoff`` ran again on the same clone and build folder
+(closure_7, resumed at 21:24): it wrote the copy's views, ran both
+sign-offs and started the own checks. The tile ended SIGNOFF PASS again,
+and the copy **SIGNOFF FAIL** on its clock tree alone (section Copy
+sign-off below). Commit 36b993c added a clock-leaf step to the copy's
+closing ECO, and closure_8 is ``make signoff`` of that commit on the same
+build folder: make kept everything up to the routed copy, whose inputs did
+not change, and ran the copy's ECO from its first round, the views, both
+sign-offs and the own checks. Both levels end SIGNOFF PASS on closure_8.
 
 Tile
 ----
@@ -67,13 +73,122 @@ minutes for 7 nets: its first two passes worked over the whole copy (21
 and 22 minutes, 139 and 13 violations), and two short passes ended at 0. Round 2 routed its one net in about 20
 minutes.
 
+Copy sign-off
+-------------
+
+closure_7's sign-off of the copy (``signoff run signoff/egid.toml``, in
+``make signoff``)::
+
+  SIGNOFF FAIL egid (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+  fail port_skew/func/SS/clk_core: 0.063424 ns (at most 0.04715), u_config/gen_segment[2].segment[22]$_DFF_P_/CLK at 0.4673, mean 0.4038; 1 of 692 port registers over
+  fail slew/func/TT: 60.794 ps (at most 60), u_config/gen_segment[2].segment[20]$_DFF_P_/CLK; 4 of 2707 pins over
+  fail port_skew/func/TT/clk_core: 0.051099 ns (at most 0.04715), ...; 1 of 692 port registers over
+  fail slew/shift/TT: 60.794 ps (at most 60), ...; 4 of 2707 pins over
+
+Every other check passed, with setup +23.5 ps at SS and hold +12.0 ps at
+FF. Flat timing, which ran before the build was stopped, read the same
+cause: clk_core skew 107.2 ps at SS (limit 100 ps), its latest register
+``u_config/gen_segment[2].segment[20]``.
+
+The clock paths of the four leaves of the settings segment 2 (its clock
+gate, then a BUFx12f, a long wire, a BUFx8 and a balance pad, BUFx4, at
+the driver of each leaf) show why. clock_balance.tcl had padded these
+leaves as early on the placement estimate; on the routes they were late,
+their registers 47 to 79 ps after the mean of the top's clk_core
+registers at SS (flow's extraction), and the pads, each driving a leaf's
+whole wire, gave a clock-pin slew up to 78.5 ps at SS. Two changes were
+tried on the routed database of closure_7 in a scratch session, timed on
+its parasitics: the four pads sized up to BUFx12f moved the latest leaf
+from +69.4 to +49.2 ps after the mean; the pads taken out moved it to
++20 ps (those nets then lacked the leaf wires' parasitics, so this is
+optimistic).
+
+Commit 36b993c adds a step before the others in each round of the copy's
+closing ECO (``flow/scripts/clock_leaves.tcl``): a balance pad on a leaf
+whose latest register is more than 30 ps after its clock's mean at SS is
+taken out, its registers going back on the net that fed it, and a leaf
+whose clock-pin slew is over 50 ps at SS gets a BUFx12f driver. The
+leaves left to mend count among the ECO's margins. On closure_7's layout
+the count was 4, and ECO rounds would not have ended "margins met" on it.
+
+closure_8
+---------
+
+``make signoff`` of commit 36b993c on closure_7's build folder, NUM_CORES = 8,
+under ``env -i`` with an empty HOME, from 23:06. The closing ECO of the
+copy, from the routed database::
+
+  before round 1: setup -1.7 ps, hold 12.4 ps, slew and capacitance 3 pins, clock leaves 4
+  before round 2: setup 23.4 ps, hold 12.5 ps, slew and capacitance 1 pins, clock leaves 0
+  before round 3: setup 23.4 ps, hold 12.5 ps, slew and capacitance 0 pins, clock leaves 0
+  margins met
+
+Round 1 took out the pads ``clk_pad_108``, ``clk_pad_109``,
+``clk_pad_122`` and ``clk_pad_123``, swapped one cell's threshold for setup
+and buffered two tile pins for slew, and routed 11 nets again (detailed
+route 27 and 22 minutes for its first two passes, 0 violations at the
+end); round 2 buffered the last slow pin. The segment 2 leaves then read
++31.8 and +32.1 ps after the mean at SS with 34 ps of clock-pin slew,
+and the segment 1 leaves, which have no pad, +41.5 to +53.6 ps.
+
+Sign-off::
+
+  SIGNOFF PASS egid_tile: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+  SIGNOFF PASS egid: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+========================================= ============== ==============
+Figure                                    closure_8      closure_4
+========================================= ============== ==============
+Copy setup at SS / hold at FF (ps)        +24.6 / +12.5  +26.8 / +12.8
+Port skew at SS, clk_core (ps)            46.0           33.8
+Clock-pin slew at TT (ps)                 35.5           48.6
+Clock skew, sign-off (ps)                 84.1           n/a
+Placed cells, top's own                   17,388         17,253
+Static IR drop (worst rail)               1.10%          1.09%
+Power at the workload                     55.75 mW       55.80 mW
+Mutants, all / control                    93.3% / 100%   93.3% / 100%
+Lines / branches                          100% / 99.6%   100% / 99.6%
+DRC violations, stock markers             0, 138,980     0, 135,881
+Tile: setup / hold (ps)                   +4.8 / +8.5    +4.8 / +8.5
+========================================= ============== ==============
+
+The port skew passes by 1.1 ps. Its worst register is now
+``u_config/gen_segment[1].segment[9]``, at 449.6 ps against the mean of
+403.5 ps: the segment 1 leaves were as late in closure_7, and the step
+leaves them, since no pad sits on them.
+
+Own checks on closure_8, in its ``make signoff`` (exit 0 at 02:09):
+
+========================================= =============== ===============
+Check                                     closure_8       closure_4
+========================================= =============== ===============
+Flat setup at SS / hold at FF, func (ps)  +16.9 / +9.4    +13.8 / +9.4
+Flat setup at SS / hold at FF, shift (ps) +659.4 / +9.4   +687.4 / +9.4
+clk_core insertion / skew at SS (ps)      452.9 / 84.1    437.8 / 78.4
+Tile means against the copy's, SS (ps)    -9.7 to +13.6   -10.8 to +11.1
+Halo port register window at SS (ps)      47.9            58.8
+pclk skew at SS (ps)                      31.6            49.9
+Tile view against flat, worst group (ps)  -8.7 (west_out) -8.2 (west_out)
+Copy views against sign-off               0 misses        0 misses
+Two copies: setup SS / hold FF (ps)       +210.7 / +132.5 +196.9 / +128.5
+Floorplan figures, scan shift, four-state pass            pass
+========================================= =============== ===============
+
+Tile 5's registers, which the global routes had put 19.3 ps after the
+twelve tile pins' mean, are clocked 13.6 ps after the copy's mean at SS
+(limit 25 ps). On closure_7's layout, before the clock-leaf step, flat
+timing had failed on clk_core skew (107.2 ps at SS), while the floorplan
+figures, four-state runs, two copies, model agreement and the tile's scan
+shift passed; that build was stopped during the copy's scan shift to run
+closure_8.
+
 Not run
 -------
 
-closure_7's ECO met its margins at 20:40; the session stopped before the
-copy's sign-off. The copy's views, sign-off, own checks (flat timing, clock
-figures, model agreement, two copies) and the hand-off were not reached
-for this commit. The tile-5 clock figure, which the global routes put
-19.3 ps after the twelve tile pins' mean, has not been measured on a
-routed copy against its 25 ps limit. The layout pictures in runs/ are
-still closure_4's.
+closure_8 is not a clean build: its copy was placed, clock-treed and
+routed by closure_7 under commit 5ad67b1, whose flow inputs up to the
+routed copy are those of 36b993c, and make judged them unchanged by
+content. A clean build of 36b993c would run the same flow, but the copy's
+layout has not repeated between clean builds before (closure_3 and
+closure_4), so its clock leaves may come out otherwise. The layout
+pictures in runs/ are closure_8's.

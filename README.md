@@ -7,52 +7,49 @@ copy covers 20 eta by 60 phi crystals with twelve identical hardened tiles
 (`egid`: APB registers, crossing timing, track distribution, rho and the
 candidate output). Six copies abut in phi on the trigger die.
 
-The last signed-off layout is run closure_4, one `make signoff` on a clean
-clone of commit 77e328a (record in `runs/closure_3.rst`). Both levels end
-SIGNOFF PASS in the sign-off command (the tile with 27 checks passed, the
-copy with 29), and every own check passes: flat timing in both modes at
-SS and FF, the clock figures, the tile's view against flat timing, the
-copy's views against sign-off, two abutted copies, the floorplan figures,
-scan shift and the four-state runs. A second clean build of commit 9ff48ef
-(closure_3), whose flow inputs are the same, passes as well. The table
-below is closure_4's where it names that run.
+The last signed-off layout is run closure_8: `make signoff` of commit
+36b993c on the build folder of the clean build closure_7 of commit 5ad67b1,
+whose flow inputs up to the routed copy are the same (record in
+`runs/closure_7.rst`). Both levels end SIGNOFF PASS in the sign-off
+command (the tile with 27 checks passed, the copy with 29), and every own
+check passes: flat timing in both modes at SS and FF, the clock figures,
+the tile's view against flat timing, the copy's views against sign-off,
+two abutted copies, the floorplan figures, scan shift and the four-state
+runs. Its RTL holds the status snapshot fix of commit e8a509d: a core
+reset leaves the snapshot handshake's request synchronizer and acknowledge
+alone, so that status reads stay whole across a core reset of the minimum
+length (bench `core_reset`, snapshot sweep, in `runs/bench.rst`, section
+bench_5). closure_8 is not a clean build from an empty folder; the last
+one that passed whole is closure_4 of commit 77e328a (record in
+`runs/closure_3.rst`), which holds the RTL from before that fix. The table
+below is closure_8's where it names that run.
 
-**The copy of the current commit is not signed off.** Its RTL holds the
-status snapshot fix of commit e8a509d: a core reset leaves the snapshot
-handshake's request synchronizer and acknowledge alone, so that status
-reads stay whole across a core reset of the minimum length (bench
-`core_reset`, snapshot sweep, in `runs/bench.rst`, section bench_5). In the
-clean build closure_7 of commit 5ad67b1 the tile ends SIGNOFF PASS with
-closure_4's figures, and the copy routes with no global route overflow
-and no detailed route violation, and its closing ECO meets its margins
-in two rounds, but its sign-off and the own checks were not reached (record in `runs/closure_7.rst`).
+<img src="runs/egid_tile_route.png" alt="routed tile, run closure_8" width="60" align="right">
 
-<img src="runs/egid_tile_route.png" alt="routed tile, run closure_4" width="60" align="right">
-
-![routed copy, run closure_4](runs/egid_route.png)
+![routed copy, run closure_8](runs/egid_route.png)
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, tile | 943 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +4.8 ps, hold +8.5 ps | closure_4 |
-| Tile cells | about 26,000 | 31,467 synthesized at TRACK_SLOTS = 6; 35,085 placed | closure_4 |
-| Top's own cells | about 15,000 | 11,775 synthesized, 17,253 placed, besides the 12 tiles; 363,295 synthesized at both levels | closure_4 |
-| Tile utilization | 62% | 62.1% routed (cells and taps over 7,882 um2) | closure_4 |
-| Outline | about 4:1, at most 109,000 um2 | 645.12 by 168.96 um, 3.82:1, 108,999.5 um2 | closure_4 |
-| Channels | at most 8 um | 4 um | closure_4 |
-| SLVT share | at most 35% | 19.7% of the tile's cells, 20.0% of the top's own, 19.7% of the copy's | closure_4 |
-| Tile clock | insertion and skew inside the tile's budget | port registers 27.7 ps from the mean at SS, clock-pin slew 35.1 ps at TT | closure_4 |
-| Static IR drop, tile | 0.8% of the 3% | 0.29% | closure_4 |
-| Tile power | none | 4.06 mW at the workload | closure_4 |
+| Clock, tile | 943 ps at SS, 0.63 V, 100 C, 5% OCV; hold at FF | setup +4.8 ps, hold +8.5 ps | closure_8 |
+| Tile cells | about 26,000 | 31,467 synthesized at TRACK_SLOTS = 6; 35,085 placed | closure_8 |
+| Top's own cells | about 15,000 | 11,775 synthesized, 17,388 placed, besides the 12 tiles | closure_8 |
+| Tile utilization | 62% | 62.1% routed (cells and taps over 7,882 um2) | closure_8 |
+| Outline | about 4:1, at most 109,000 um2 | 645.12 by 168.96 um, 3.82:1, 108,999.5 um2 | closure_8 |
+| Channels | at most 8 um | 4 um | closure_8 |
+| SLVT share | at most 35% | 19.7% of the tile's cells, 19.8% of the top's own, 19.7% of the copy's | closure_8 |
+| Tile clock | insertion and skew inside the tile's budget | port registers 27.7 ps from the mean at SS, clock-pin slew 35.1 ps at TT | closure_8 |
+| Static IR drop, tile | 0.8% of the 3% | 0.29% | closure_8 |
+| Tile power | none | 4.06 mW at the workload | closure_8 |
 | Latency | at most 74 cycles | 66 cycles, every crossing of every run | bench, all twelve runs |
 | Crossing interval | 26 cycles | 26 cycles over 110 crossings | bench `workload` |
-| Mutants, copy | 85% all, 70% control | 93.3% and 100%; tile 96.7% and 90% | closure_4 |
-| Coverage, copy | 90% lines and branches | 100% and 99.6% | closure_4 |
-| Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 437.8 ps, 78.4 ps (every tile's mean within 11.1 ps of the copy's; pclk 49.9 ps), 58.8 ps, at SS | closure_4 |
-| Clock, copy | 943 ps | sign-off: setup +26.8 ps at SS, hold +12.8 ps at FF; flat: setup +13.8 ps at SS, hold +9.4 ps at FF | closure_4 |
-| Copy clock tree | port skew 47.15 ps, clock-pin slew 60 ps | 33.8 ps, 48.6 ps | closure_4 |
-| Copy power | none | 55.8 mW at the workload | closure_4 |
-| Static IR drop, top | 2.2% of the 3% | 1.09% (worst rail) | closure_4 |
-| Tile view against flat timing | 10 ps at every tile pin | within 10 ps at SS and FF (worst west_out -8.2 ps at SS) | closure_4 |
+| Mutants, copy | 85% all, 70% control | 93.3% and 100%; tile 96.7% and 90% | closure_8 |
+| Coverage, copy | 90% lines and branches | 100% and 99.6% | closure_8 |
+| Clock insertion, skew, port window (flat) | 595 ps, 100 ps, 60 ps | 452.9 ps, 84.1 ps (every tile's mean within 13.6 ps of the copy's; pclk 31.6 ps), 47.9 ps, at SS | closure_8 |
+| Clock, copy | 943 ps | sign-off: setup +24.6 ps at SS, hold +12.5 ps at FF; flat: setup +16.9 ps at SS, hold +9.4 ps at FF | closure_8 |
+| Copy clock tree | port skew 47.15 ps, clock-pin slew 60 ps | 46.0 ps, 35.5 ps | closure_8 |
+| Copy power | none | 55.75 mW at the workload | closure_8 |
+| Static IR drop, top | 2.2% of the 3% | 1.10% (worst rail) | closure_8 |
+| Tile view against flat timing | 10 ps at every tile pin | within 10 ps at SS and FF (worst west_out -8.7 ps at SS) | closure_8 |
 | Copy views against sign-off | 10 ps at every port | 0 misses at SS, TT and FF, both modes | closure_4 |
 | Two abutted copies | setup and hold | setup +196.9 ps at SS, hold +128.5 ps at FF | closure_4 |
 
@@ -68,24 +65,32 @@ the top's units through 17 registered copies, and the registers that drive
 the crossing strobes, the track broadcast and the applied settings stand
 once beside each tile pair. The copy is 645.12 by 168.96 um.
 
-Closed on closure_4, for the RTL of commit 77e328a: the tile and the copy each end SIGNOFF PASS in the
-sign-off command; flat setup and hold in both modes, the clock figures,
-the tile's view against flat timing, the copy's views against its
-sign-off, two abutted copies, the floorplan figures, scan shift through
-all nine chains of the copy and eight of the tile, and the four-state runs
-pass. Both closing ECOs met their margins. signoff/pending is empty.
+Closed on closure_8, for the RTL of commit e8a509d and the flow of commit
+36b993c: the tile and the copy each end SIGNOFF PASS in the sign-off
+command; flat setup and hold in both modes, the clock figures, the tile's
+view against flat timing, the copy's views against its sign-off, two
+abutted copies, the floorplan figures, scan shift through all nine chains
+of the copy and eight of the tile, and the four-state runs pass. Both
+closing ECOs met their margins. signoff/pending is empty.
 
 Open and noticed:
 
-- The layout pass of the snapshot fix (commit e8a509d): the copy's
-  sign-off, own checks and hand-off at the current commit
-  (`runs/closure_7.rst`). The copy's global routes put tile 5's clock pin
-  19 ps after the mean of the twelve, where closure_2 had them within
-  17 ps of each other; the clock figures allow a tile's mean 25 ps from
-  the copy's, and it has not been measured on a routed copy.
-- The detailed route of each round of the copy's closing ECO took about
-  44 minutes on closure_7, 7 nets in the first round: the router's first
-  two passes work over the whole copy (21 and 22 minutes) before the
+- The copy's port skew at SS is 46.0 ps against 47.15 ps on closure_8.
+  Its worst register is in the settings segment 1 of `u_config`, whose
+  leaves arrive 42 to 54 ps after the mean of the top's clk_core
+  registers at SS (flow's extraction) with no balance pad on them, so the
+  ECO's clock-leaf step leaves them. The pads of segment 2, placed by the
+  clock balance on the placement estimate and late on the routes, made
+  closure_7 fail sign-off on port skew (63.4 ps) and clock-pin slew
+  (60.8 ps); the ECO now takes such pads out. The balance itself still
+  puts its pads at a leaf's driver and counts them on the placement
+  estimate (`runs/closure_7.rst`).
+- closure_8 is not a clean build: it reran the copy's ECO, views, sign-off
+  and own checks on closure_7's routed copy. No clean build of 36b993c has
+  run, and the hand-off was not written for it.
+- The detailed route of each round of the copy's closing ECO takes 20 to
+  50 minutes for a few nets: the router's first two passes work over the
+  whole copy (27 and 22 minutes in closure_8's first round) before the
   last passes clear the few violations left.
 - Only `presetn` clears the snapshot handshake's acknowledge, and it does
   so through `clk_core`. The minimum `presetn` length therefore holds only
@@ -93,10 +98,10 @@ Open and noticed:
   Until the first `presetn` after power-up the handshake starts from
   whatever state its flops come up in.
 
-- The halo port register window at SS is 58.8 ps against 60 ps. The tile
-  spans 42.4 ps between its west and east port registers, and tile 0 is
-  clocked 16.5 ps after tile 11, just under the 15.5 ps step at which the
-  balance adds a pad.
+- The halo port register window at SS was 58.8 ps against 60 ps on
+  closure_4 and is 47.9 ps on closure_8; the copy's clock tree differs
+  between builds by up to 11 ps here. Tile 5's registers are clocked
+  13.6 ps after the copy's mean at SS on closure_8 (limit 25 ps).
 - Scan chains are not ordered by clock-gate group (design review, C9),
   left for area recovery.
 - The tile's closing ECO still reads its SDC before its extraction, and so
@@ -114,7 +119,9 @@ Open and noticed:
 - The copy's layout did not repeat between the two clean builds of
   closure_3 and closure_4: it differs from global placement on, although
   the logs give the same numbers and the global routes are the same. Both
-  pass. The tile repeats byte for byte (`runs/closure_3.rst`).
+  pass. The tile repeats byte for byte (`runs/closure_3.rst`). The copy's
+  detailed route also differs with the thread count (closure_7 on 8
+  threads, route_trial_3 on 4, the same guides).
 
 ## After release 1.0
 
