@@ -191,4 +191,7 @@ routed copy are those of 36b993c, and make judged them unchanged by
 content. A clean build of 36b993c would run the same flow, but the copy's
 layout has not repeated between clean builds before (closure_3 and
 closure_4), so its clock leaves may come out otherwise. The layout
-pictures in runs/ are closure_8's.
+pictures in runs/ are closure_8's. On closure_8's build ``make handoff``,
+``make handoff-sdc-check`` (func and shift at SS, TT and FF) and ``make
+edge-pins`` (232 edge pins in 116 pairs) pass, and the manifest names
+commit 36b993c with both verdicts PASS.

@@ -87,7 +87,7 @@ Open and noticed:
   estimate (`runs/closure_7.rst`).
 - closure_8 is not a clean build: it reran the copy's ECO, views, sign-off
   and own checks on closure_7's routed copy. No clean build of 36b993c has
-  run, and the hand-off was not written for it.
+  run.
 - The detailed route of each round of the copy's closing ECO takes 20 to
   50 minutes for a few nets: the router's first two passes work over the
   whole copy (27 and 22 minutes in closure_8's first round) before the
@@ -168,12 +168,15 @@ started with a random reset pulse of two cycles in tile 6) and removes the
 stale pending row, and commit 5bb93d6 renews the copy's slack figures in
 `runs/signoff.csv` from closure_2's layout.
 
-## Hand-off of closure_4
+## Hand-off of closure_8
 
-`make handoff`, `make handoff-sdc-check` and `make edge-pins` pass on
-closure_4's build, and its manifest names commit 77e328a with both
-sign-off verdicts PASS. It holds the same files as release 1.0 below, and
-is rebuilt the same way from a clean checkout of that commit.
+`make handoff`, `make handoff-sdc-check` (both modes at SS, TT and FF) and
+`make edge-pins` (232 edge pins in 116 pairs) pass on closure_8's build,
+and its manifest names commit 36b993c with both sign-off verdicts PASS. It
+holds the same files as release 1.0 below. It is rebuilt by `make signoff`
+and `make handoff` on a checkout of that commit; from an empty build
+folder the copy is placed and routed again, and its layout may differ from
+closure_8's (see What is closed and what is open).
 
 ## Release 1.0
 
