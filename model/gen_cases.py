@@ -1029,6 +1029,43 @@ def snapshot_sweep(case, cycle):
     return cycle
 
 
+# Core resets around the carries out of the counters' segments. An offset
+# counts core cycles from the first stray input to the cycle in which
+# rst_core_n falls; the stray inputs count one a cycle in TRACKS_DROPPED and
+# ROW_ERRORS from 0. At offset 254 the reset reaches both counters in the one
+# cycle in which the carry out of segment 0 is up (after the 256th input), and
+# at 65535 in the one cycle of the carry out of segment 1 (after the 65536th
+# input), as the RTL's pipeline stands; the first range is kept wide so that
+# it still holds that cycle if the pipeline moves. The carry out of segment 2
+# comes after 2**24 inputs, which is out of reach of a short run.
+CARRY_SWEEP = [("segment 0", range(238, 271)), ("segment 1", range(65535, 65536))]
+
+
+def carry_sweep(case, cycle):
+    """Core resets of the minimum length at every cycle around the one in
+    which segment 0 of TRACKS_DROPPED and ROW_ERRORS carries into segment 1,
+    and in the one in which segment 1 carries into segment 2. Each carry is a
+    register of its own, up for one cycle; the reset must clear it with the
+    rest, so both counters read 0 after the reset, whichever cycle it came
+    in."""
+    # counters at 0 to begin with
+    cycle = case.core_reset(cycle, 8) + 20
+    trials = 0
+    for _, offsets in CARRY_SWEEP:
+        for offset in offsets:
+            trials += 1
+            # the inputs end before the release, as the specification asks
+            case.stray_inputs(cycle, offset + 4)
+            release = case.core_reset(cycle + offset, 8)
+            reads_at = release + 160
+            case.apb(reads_at, model.OP_READ, model.ADDR_TRACKS_DROPPED)
+            case.apb(reads_at, model.OP_READ, model.ADDR_ROW_ERRORS)
+            cycle = case.apb_idle() + 10
+    case.notes.append("carry sweep: %d core resets, %s" % (
+        trials, "; ".join("%s at offsets %d to %d" % (name, offsets[0], offsets[-1]) for name, offsets in CARRY_SWEEP)))
+    return cycle
+
+
 def rho():
     case = Case("rho", seed=606)
     rng = case.rng
@@ -1401,7 +1438,8 @@ def core_reset():
     reads_at = case.last_activity() + 250
     for addr in (model.ADDR_CROSSINGS, model.ADDR_TRACKS_DROPPED, model.ADDR_REJECTED, model.ADDR_ROW_ERRORS):
         case.apb(reads_at, model.OP_READ, addr)
-    snapshot_sweep(case, case.apb_idle() + 100)
+    cycle = snapshot_sweep(case, case.apb_idle() + 100)
+    carry_sweep(case, max(cycle, case.apb_idle() + 20))
     case.checks.append(check_probes(case))
     return case
 

@@ -307,3 +307,71 @@ Copy mutants, control    20 of 20 (100%)            20 of 20 (100%)
 The two copy survivors are those of bench_4. The RTL of the tile did not
 change and its bench was not run again. Gate-level simulation runs in the
 next ``make signoff``.
+
+bench_6
+-------
+
+No run put a core reset into the one cycle in which a status counter
+carries out of a segment. Each carry is a register of its own
+(``carry_out`` in ``egid_counter``), up for the one cycle after its segment
+wraps. With its reset lost (``rtl/egid_counter.sv`` line 68,
+``carry_out <= 1'b0;`` taken out) a carry that is up when the reset comes
+stays up through it, and the next segment counts once when the core leaves
+reset, so the counter reads 0x100 instead of 0. Every run passed with that
+fault in.
+
+The ``core_reset`` run now ends with a carry sweep of 34 trials. In each,
+stray rows and tracks count one a cycle in ``TRACKS_DROPPED`` and
+``ROW_ERRORS`` from 0, ``rst_core_n`` falls a given number of cycles after
+the first of them and stays low for 8 cycles, the inputs stop 4 cycles
+after it falls (before the release, as the specification asks), and both
+counters are read 160 cycles after the release and must read 0. The first
+33 trials fall at offsets 238 to 270. At offset 254 the reset reaches both
+counters in the cycle in which the carry out of segment 0 is up (after
+the 256th input). An early draft of the sweep, with offsets 230 to 289,
+found that cycle: with line 68 taken out, the read of ``TRACKS_DROPPED``
+failed first at offset 254, and a scratch copy that read only
+``ROW_ERRORS`` failed at offset 254 too. The last trial counts 65,539
+inputs and resets at offset 65535, in the cycle of the carry out of
+segment 1 (after the 65536th input).
+
+Each fault below was put into a scratch copy of the RTL, outside the
+repository, and the copy's bench run with ``signoff run signoff/egid.toml
+--only design,bench``:
+
+=============================================== ==============================================================================================
+RTL                                             ``core_reset`` run
+=============================================== ==============================================================================================
+as committed                                    passes (16 of 16 runs pass)
+line 68 taken out (the carries of segments 0-2) ``BENCH FAIL core_reset: pclk edge 10332: read of 0x024 (event at cycle 109508) returned 00000100, expected 00000000``
+reset lost on the carry out of segment 0 only   the same failure
+reset lost on the carry out of segment 1 only   ``BENCH FAIL core_reset: pclk edge 17273: read of 0x024 (event at cycle 183113) returned 00010000, expected 00000000``
+reset lost on the carry out of segment 2 only   passes: a miss
+=============================================== ==============================================================================================
+
+The miss stays listed. The carry out of segment 2 comes after 2^24
+(16,777,216) counted inputs, 15.8 ms at 0.943 ns. The bench simulates the
+copy at about 21 us a second, so one trial would take about 13 minutes,
+against 40 seconds for all runs together. No input of the copy sets a
+counter other than by counting, so no shorter run reaches that cycle.
+
+The table gives the sign-off command's figures with ``--only
+lock,design,bench,mutants,coverage`` (``make ci-bench``), before the sweep
+(commit aa7aaac) and with it; run times are Verilator's wall times, summed
+over the runs. The mutants drawn are the same, and so are
+the copy's two survivors of bench_4. The tile's bench runs the same cases
+and passes (15 of 15 runs).
+
+======================== ========================== ==========================
+Figure                   before (bench_5)           after (carry sweep)
+======================== ========================== ==========================
+``core_reset`` run       96 us simulated, 4.5 s     173 us simulated, 8.3 s
+All copy runs            16 of 16, 6.9 s            16 of 16, 10.2 s
+Copy coverage            100% / 99.6%               100% / 99.6%
+Copy mutants, all        28 of 30 (93.3%)           28 of 30 (93.3%)
+Copy mutants, control    20 of 20 (100%)            20 of 20 (100%)
+======================== ========================== ==========================
+
+The layout of closure_8 was signed off with the cases from before the
+sweep; the RTL did not change, and the next ``make signoff`` runs the bench
+with the sweep at both levels.

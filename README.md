@@ -116,6 +116,13 @@ Open and noticed:
   (`egid_brem.sv:181`, `egid_track_match.sv:59`) are caught by crossings
   added to the `brem` and `tracks` cases. The analysis, and that of the
   copy's two survivors, is in `runs/bench.rst`.
+- A core reset in the one cycle in which a status counter carries out of a
+  segment is tried for segments 0 and 1 (bench `core_reset`, carry sweep,
+  `runs/bench.rst`, section bench_6), but not for segment 2: its carry
+  comes after 2^24 counted inputs, about 13 minutes of simulation for one
+  trial. A lost reset on that carry alone passes every run and stays
+  listed as a miss. closure_8 was signed off with the cases from before
+  the sweep.
 - The copy's layout did not repeat between the two clean builds of
   closure_3 and closure_4: it differs from global placement on, although
   the logs give the same numbers and the global routes are the same. Both
